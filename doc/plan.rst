@@ -1,0 +1,319 @@
+Tralee-DPAC encoder: specification and plan
+===========================================
+
+The DPAC encoder turns complex-field tiles from the wavefront propagation engine
+into double-phase holograms for a phase-only SLM. Each tile is 32 x 32 samples. We
+band-limit it in the frequency domain with a mask of the current color, convert
+every sample to a pair of phases and send the 24 x 24 interior of the tile as 8-bit
+phases to the SLM formatter. There are two blocks on the die, one for each eye. The
+block runs on one clock at 1.10 GHz in ASAP7 and is implemented flat as the level
+``dpac``.
+
+The ports, packets, configuration registers and error cases are in *Interface of
+the DPAC encoder*. This document gives the function in enough detail to build a
+bit-exact model, and the plan for the implementation.
+
+Data path
+---------
+
+Every unit takes one sample a cycle and never stalls. A tile start token travels
+with the first sample of each tile, and every unit times its work from that token,
+so the latency is the same for every tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 48 12
+
+   * - Order
+     - Unit
+     - Function
+     - Latency
+   * - 1
+     - ``dpac_ingress``
+     - pin registers, tile framing, packet decoding, configuration
+     - 2
+   * - 2
+     - ``dpac_fft32``, row forward
+     - 32-point FFT of each row, natural order in, bit-reversed out
+     - 43
+   * - 3
+     - ``dpac_transpose``, first
+     - in-place transpose in four 1R1W memories
+     - 965
+   * - 4
+     - ``dpac_fft32``, column forward
+     - as the row FFT, on each column
+     - 43
+   * - 5
+     - ``dpac_band_limit``
+     - multiply by the mask coefficient of the tile's color
+     - 4
+   * - 6
+     - ``dpac_fft32``, column inverse
+     - 32-point inverse FFT, bit-reversed in, natural out
+     - 43
+   * - 7
+     - ``dpac_transpose``, second
+     - as the first transpose
+     - 965
+   * - 8
+     - ``dpac_fft32``, row inverse
+     - as the column inverse FFT, on each row
+     - 43
+   * - 9
+     - ``dpac_encode``
+     - polar form, scale and clip, arccosine, double phase, 8-bit quantization
+     - 36
+   * - 10
+     - ``dpac_egress``
+     - keeps rows and columns 4 to 27, line markers, output registers
+     - 2
+
+A unit's latency is the number of cycles from the first sample of a tile at its
+input to the first sample of the tile at its output. The stream starts of a tile
+are therefore 2,146 cycles apart at the input and output pins. The first phase is
+sample (4, 4), 132 positions into the stream, so it leaves 2,278 cycles after the
+tile start. The limit is 2,400 cycles. Each unit's latency is part of this
+specification, because the model, the bench and the mask rule depend on it.
+
+Sample order through the chain
+------------------------------
+
+Inside the block a tile is a stream of 1,024 complex words, and stream position
+m = 32 a + b is split into a block index a and a position b within the block. The
+FFTs work on blocks of 32, and both transposes turn the stream's 32 x 32 grid over,
+so that position 32 a + b of their output is position 32 b + a of their input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - After
+     - Position 32 a + b holds
+   * - ingress
+     - sample x(r = a, c = b)
+   * - row FFT
+     - row a, horizontal frequency kx = bitrev5(b)
+   * - first transpose
+     - kx = bitrev5(a), row b
+   * - column FFT and band limit
+     - kx = bitrev5(a), vertical frequency ky = bitrev5(b)
+   * - column inverse FFT
+     - kx = bitrev5(a), row b
+   * - second transpose
+     - row a, kx = bitrev5(b)
+   * - row inverse FFT, encode
+     - sample (r = a, c = b)
+
+So no unit needs a reorder buffer. The mask coefficient for stream position n in
+the band-limit stage is coefficient n of the mask packet.
+
+Number formats
+--------------
+
+``FFT_WIDTH`` (W) is the width of each real and imaginary part between the ingress
+and the encode unit. It is a parameter of the top, 14 to 16, and 15 unless the
+synthesis results say otherwise. In what follows, sat(v) clamps an integer to the
+W-bit two's complement range, and ``>>`` is an arithmetic shift, rounding towards
+minus infinity.
+
+Ingress. A sample with I and Q becomes re = I * 2^(W-13) and im = Q * 2^(W-13). A
+missing sample is zero. One bit of headroom is left above the input range.
+
+Twiddle factors. For an integer k, the twiddle W32(k) = exp(-2 pi i k / 32) is held
+as c(k) = floor(cos(2 pi k / 32) * 2^14 + 0.5) and s(k) = floor(-sin(2 pi k / 32)
+* 2^14 + 0.5), 16-bit signed values. A twiddle multiply of z = (x, y) by
+(c, s) gives
+
+- re = sat((x c - y s + 2^13) >> 14)
+- im = sat((x s + y c + 2^13) >> 14)
+
+computed exactly before rounding. The inverse FFTs use the conjugate twiddle
+(c, -s). A multiply by k = 0 leaves z unchanged.
+
+Forward FFT
+~~~~~~~~~~~
+
+The forward FFT is a radix-2^2 decimation-in-frequency FFT. It takes the 32 words
+of a block in natural order and gives the DFT in bit-reversed order: output
+position p holds X(bitrev5(p)) / 32. It has five butterfly stages with spans
+D = 16, 8, 4, 2 and 1. A stage combines each pair of positions (p, p + D) whose bit
+of weight D is zero, the upper a at p and the lower b at p + D:
+
+1. In the stages with D = 8 and D = 2, if the bit of weight 2D of p is one, b is
+   first multiplied by -i: (x, y) becomes (y, -x), exactly.
+2. a' = sat((a + b + 1) >> 1) and b' = sat((a - b + 1) >> 1), on the real and
+   imaginary parts separately.
+
+After the stage with D = 8, position p is multiplied by the twiddle W32(k) with
+k = (p mod 8) * (p[4] + 2 p[3]), where p[j] is bit j of p. After the stage with
+D = 2, position p is multiplied by W32(4 k) with k = p[0] * (p[2] + 2 p[1]). So
+each forward FFT divides by 32 overall, and no word can overflow.
+
+Inverse FFT
+~~~~~~~~~~~
+
+The inverse FFT is the transposed graph, a radix-2^2 decimation-in-time FFT. It
+takes the 32 words of a block in bit-reversed order (position p holds Y(bitrev5(p)))
+and gives the unscaled inverse DFT y(n) = sum over k of Y(k) exp(2 pi i n k / 32)
+in natural order. Its stages run with spans D = 1, 2, 4, 8 and 16. On the pair
+(p, p + D):
+
+1. a' = sat(a + b) and d = a - b, exactly.
+2. In the stages with D = 2 and D = 8, if the bit of weight 2D of p is one,
+   b' = sat(i d), that is (sat(-d_im), sat(d_re)). Otherwise b' = sat(d).
+
+After the stage with D = 1, position p is multiplied by the conjugate of W32(4 k)
+with k = p[0] * (p[2] + 2 p[1]). After the stage with D = 4, position p is
+multiplied by the conjugate of W32(k) with k = (p mod 8) * (p[4] + 2 p[3]). The
+inverse FFTs do not scale, since the forward pair has already divided by 1,024.
+Saturation only acts on fields that the band limit has made larger than the input
+range.
+
+Band limit
+~~~~~~~~~~
+
+Each part is multiplied by the tile's coefficient g (0 to 255, unity 128):
+sat((x g + 64) >> 7). When mask_loaded of the tile's color is clear, g is 128.
+
+Encode
+~~~~~~
+
+The encode unit takes z = (x, y) from the row inverse FFT and computes, for the
+sample at row r and column c:
+
+1. Polar form by CORDIC in vectoring mode, with 16-bit phases in units of 2^-16
+   turn. If x < 0, then (x, y) becomes (-x, -y) and the phase starts at 32768,
+   else at 0. Then for i = 0 to 11: if y >= 0, (x, y) becomes (x + (y >> i),
+   y - (x >> i)) and the phase grows by t(i); otherwise (x, y) becomes
+   (x - (y >> i), y + (x >> i)) and the phase falls by t(i). Here
+   t(i) = floor(atan(2^-i) / (2 pi) * 2^16 + 0.5). The result is the magnitude
+   M = x, which is K |z| with the CORDIC gain K = 1.64676, and the phase P modulo
+   2^16. The registers are W + 3 bits wide, so nothing overflows.
+2. Amplitude A = min((M * scale) >> 12, 4096), a fraction with 12 bits, where
+   4096 is one.
+3. Arccosine Q in units of 2^-16 turn, by linear interpolation in two tables:
+
+   - A = 4096 gives Q = 0.
+   - A < 3840: j = A >> 6, f = A mod 64,
+     Q = T0(j) + (((T0(j + 1) - T0(j)) f + 32) >> 6),
+     with T0(j) = floor(acos(j / 64) / (2 pi) * 2^16 + 0.5) for j = 0 to 60.
+   - 3840 <= A <= 4095: e = A - 3840, j = e >> 2, f = e mod 4,
+     Q = T1(j) + (((T1(j + 1) - T1(j)) f + 2) >> 2),
+     with T1(j) = floor(acos((3840 + 4 j) / 4096) / (2 pi) * 2^16 + 0.5) for
+     j = 0 to 64.
+
+   The finer second table keeps the error near A = 1, where the arccosine is
+   steep, under half a unit of the 8-bit output.
+4. Phase with offset: U = (P + 256 * offset) mod 2^16.
+5. Double phase on the checkerboard: V = (U + Q) mod 2^16 where r + c is even,
+   and V = (U - Q) mod 2^16 where it is odd.
+6. Output phase ((V + 128) >> 8) mod 256.
+
+To map a field whose largest magnitude is m to an amplitude of one, the host sets
+scale = round(4096 * 4096 / (1.64676 * m)). For a full-scale 12-bit input field at
+W = 15, m is about 11,600 and scale about 880.
+
+Transposes
+----------
+
+Each transpose holds one tile in four ``fakeregfile_128x64`` macros, 512 words of
+64 bits. A word holds two samples of 2W bits, one in each 32-bit half, with the
+real part in the low W bits and the imaginary part above it.
+
+The transpose works in place. We number memory locations (u, v), u and v from 0
+to 31. Tiles alternate between two phases, starting with phase 0 after reset:
+
+- Phase 0 writes input sample m = 32 a + b to location (a, b) and reads output
+  position m' = 32 a' + b' from location (b', a').
+- Phase 1 writes input sample m to location (b, a) and reads output position m'
+  from location (a', b').
+
+A tile's read of position m' happens 962 cycles after the write of its input
+position m', counting from issue to issue at the macro pins. So every location
+that the next tile writes has been read by then, whatever the gap between the
+tiles, and the last sample of the first column, written 992 cycles after the
+first, is read one cycle later.
+
+Packing. Location (u, v) is in word (u >> 1, v >> 1, (u xor v) mod 2), half
+u mod 2. A word thus holds the diagonal neighbours (u, v) and (u xor 1, v xor 1).
+With this packing no word is read and written in the same cycle, for any gap from
+0 to 962 cycles between tiles; beyond 962 cycles the tiles do not overlap. Row
+neighbours in one word would collide in every tile: in phase 0, cycle 993 reads
+(31, 0) and writes (31, 1). The model checks every gap, and the memory wrapper
+asserts in every simulation that no word is read and written in one cycle,
+because the macro's behaviour in that case is undefined.
+
+Masks
+-----
+
+Three ``fakeram7_128x64`` macros hold one 1,024-coefficient mask a color. Word w
+holds coefficients 8 w to 8 w + 7, coefficient 8 w + j in bits [8 j + 7 : 8 j].
+The band-limit stage reads word w in the cycle in which stream position 8 w is at
+its input, that is 1,053 + 8 w cycles after the tile start, and it samples the
+tile's mask_loaded bit in the cycle of position 0. A mask packet writes word w
+after its payload word 4 w + 3 has passed the ingress.
+
+Clock, reset and modes
+----------------------
+
+There is one clock, ``clk``, and no clock-domain crossing. Mode ``func`` runs at
+909 ps with ``scan_en`` low, and mode ``shift`` runs at 5 ns with ``scan_en`` high.
+Both use propagated clocks, 27 ps of setup and 8 ps of hold uncertainty, and 5%
+derates on cells and nets, with 10% on the macros, whose only timing view is
+typical.
+
+``rst_n`` comes from the chip's reset controller, already synchronous to ``clk``.
+It is registered at the pin and then distributed through one more register stage
+to the units. The ingress enters reset first and leaves it last, so no unit is in
+reset when a tile token reaches it. Scan flops have no asynchronous reset, which
+is why the reset is synchronous.
+
+Each unit's datapath sits behind one clock gate, ``dpac_clock_gate`` (``ICGx1``),
+enabled while the unit holds tile data or the internal reset is asserted, so a
+reset reaches every register behind a gate. Token, valid and line-marker registers
+run on the free clock. The gate's test enable is ``scan_en``. Sixteen scan chains
+are stitched after global placement, and their ports already stand in the RTL.
+
+Memory clocking. The macros have only a typical timing view with 50 ps of hold on
+their inputs at every corner. We clock them ahead of the register tree, with an
+advance of at least 60 ps at the fast corner (about 100 ps at the slow corner),
+made of buffer delay, rather than adding hold buffers to some 1,370 macro inputs.
+The write paths keep about 730 ps for setup with that advance.
+
+Floorplan
+---------
+
+The data flows from west to east and the floorplan follows it. Utilization is the
+cell area of the scan netlist plus 3,331 um2 of macros, over the core area. The
+core is a rectangle 1.6 times as wide as high at 50% utilization. With an estimated
+7,000 um2 of cells that is about 182 x 114 um. The outline is sized at RTL freeze
+from the frozen scan netlist, together with the north strip whose removal takes the
+same netlist to 55% for the short outline.
+
+The first transpose's four macros stand about a quarter of the way across, as two
+facing pairs whose pin edges share one routing channel. The mask macros stand near
+the middle beside the band-limit logic, and the second transpose about 60% of the
+way across. Every macro lies below 85% of the core height, and flush with a core
+edge or at least 14 um from it, so that no short row loses its taps. Inputs are on
+the west edge and outputs on the east, both in the lower 85% of their edge, and
+clock, reset and scan pins are on the south edge.
+
+The power grid has M1 and M2 rails and straps on M5 to M9. M6 and M8 both run
+horizontally, so straps on M7 join them. M8 and M9 carry only power, and the M9
+straps are the block's supply pins. Signals use M1 to M7. The static IR drop stays
+within 3% on each rail with 3 mW for each transpose macro and 1.5 mW for each mask
+macro.
+
+Verification
+------------
+
+The bit-exact model in ``model/`` computes every stage above and generates the
+bench's vectors. The self-checking bench is written from this specification and
+compares every output cycle with the model. It has at most twelve runs, and its
+workload run sends tiles back to back and prints ``FIGURE tile_interval_cycles``
+and ``FIGURE latency_cycles``. The other runs cover packets between tiles with gaps
+of 0, 1, 62, 450 and 962 cycles, each configuration change, a mask packet at the
+earliest legal cycle, a tile after reset with no mask loaded, a reset in
+mid-traffic and inside a mask packet, a tile start and a packet word in the last
+cycle of reset and in the first cycles after it, and every protocol error.
