@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below names the case that
+fails, how serious it is, what changed in the plan, and the test or run that covers
+it. A second reading of the plan and the requirements later gave finding S1, which
+was worked into the specification in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A transpose reads and half-writes one memory word in the same cycle. With
+       row neighbours in one word, cycle 993 of every tile reads (31, 0) and writes
+       (31, 1); with column neighbours cycle 992 does.
+     - high
+     - A word holds diagonal neighbours (u, v) and (u xor 1, v xor 1), with a read
+       distance of 962 cycles (*Tralee-DPAC encoder: specification and plan*,
+       section Transposes).
+     - ``model/check_transpose.py`` sweeps every gap from 0 to 962 cycles, and fails
+       on the row and column packings; the wrapper assertion runs in every bench
+       run; bench run ``gaps`` sends packets in gaps of 0, 1, 62, 450 and 962.
+   * - R2
+     - Inferred clock gates have their test pin tied low, so in shift mode a gated
+       bank shifts only while its functional enable happens to be high.
+     - high
+     - Hand gates take ``scan_en``; a step after synthesis connects the test pin of
+       every inferred gate to ``scan_en``.
+     - Floorplan check fails on a gate test pin tied to a constant; scan shift
+       simulation with every functional enable at 0.
+   * - R3
+     - M6 and M8 straps both run horizontally, so without M7 the lower grid and the
+       macros have no path to the M9 supply pins.
+     - high
+     - M7 straps join M6 and M8, with via cut pitches that meet the spacing rules.
+     - ``check_power_grid`` in the CI flow run; sign-off grid and ir with 3 and
+       1.5 mW macros.
+   * - R4
+     - After reset the mask memories hold random words, so a tile with no mask
+       loaded has no defined output.
+     - medium
+     - A mask_loaded bit for each color, cleared by reset and a mask header, set by
+       the last payload word; unity coefficients until it is set.
+     - Bench runs ``nomask`` and ``reset``; gate-level runs from random starts.
+   * - R5
+     - A unit gate that stays closed through reset keeps stale registers, so a token
+       can leave after reset and raise ``out_valid``.
+     - medium
+     - Reset is part of every unit gate's enable; token and valid registers are on
+       the free clock.
+     - The bench checks ``out_valid`` low from reset to the first phase in every
+       run, also in gate-level runs from random starts.
+   * - R6
+     - With the reset pipelined, a tile start in the first cycle after reset reaches
+       framing still in reset, and its samples then arrive outside any tile.
+     - medium
+     - The interface names the first accepting cycle; the ingress enters reset first
+       and leaves it last.
+     - Bench run ``reset_edge`` puts a tile start and a packet word in the last
+       cycle of reset and in each of the four cycles after it; every unit asserts
+       that no token reaches it in reset.
+   * - R7
+     - A mask packet sent right after a tile of the same color overwrites words that
+       the band-limit stage has not read yet.
+     - medium
+     - A host rule in cycles (header at least 2,070 cycles after the tile start) and
+       a defined outcome when it is broken.
+     - The bench's protocol checker flags such a packet; run ``mask_rule`` sends one
+       at the earliest legal cycle and one too early.
+   * - R8
+     - A macro clock advance built of buffers shrinks at the fast corner and leaves
+       the typical-only 50 ps hold unmet.
+     - medium
+     - Advance of at least 60 ps at the fast corner.
+     - Hold report at FF on every macro input after the clock tree; sign-off hold in
+       both modes.
+   * - R9
+     - An outline sized before the word width is chosen starts away from 50%
+       utilization.
+     - medium
+     - Both outlines are sized at RTL freeze from the frozen scan netlist.
+     - Floorplan check of utilization against 50%.
+   * - R10
+     - With ``scan_en`` held at 1 no edge passes the clock gates, so shift-mode hold
+       is never repaired in the flow.
+     - medium
+     - The flow repairs with an SDC that leaves ``scan_en`` free; the mode SDCs are
+       for sign-off.
+     - Sign-off hold in mode ``shift`` at the fast corner.
+   * - S1
+     - Packets had no start marker. A reset while the engine sends a mask packet, or
+       a packet that starts in a tile's last cycle, makes a payload word the next
+       header, which can load a false scale or a misaligned mask.
+     - high
+     - A header carries ``in_tile_start`` with ``in_packet``; payload words are
+       discarded after reset, an error or a rejected header until a header arrives.
+     - Bench runs ``reset`` and ``errors`` with payload words equal to each tag, and
+       mask coefficients equal to each tag in ``config``.
