@@ -202,10 +202,10 @@ least 2,070 cycles after the tile start of every earlier tile of color c. The
 earliest legal header is in cycle t0 + 2070 for a tile of color c that started
 in cycle t0.
 
-When the rule is broken, the tile that is in the band-limit stage at the time
-receives, for each coefficient, unity, its old value or its new value; which one
-is not specified. Every other tile is unaffected. The packet itself is taken as
-usual.
+When the rule is broken, the earlier tile of that color receives, for each
+coefficient, unity, its old value or its new value, and which one is not
+specified. Every other tile follows the usual mask_loaded rule. The packet itself
+is taken as usual.
 
 Reset
 -----

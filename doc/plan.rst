@@ -210,6 +210,32 @@ sample at row r and column c:
    and V = (U - Q) mod 2^16 where it is odd.
 6. Output phase ((V + 128) >> 8) mod 256.
 
+Accuracy. Every forward butterfly rounds, and the inverse FFTs add 1,024 spectral
+values without scaling, so the rounding noise of the forward pair reaches the
+interior at about 17 LSB of W bits rms (55 at most), whatever W is. At W = 15 that
+is 4.4 input LSB rms. With unity coefficients the ideal output is the encode of
+the input field itself. ``model/accuracy.py`` compares the two on four random tiles
+at each width, counting the interior phases within one unit of 8 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Full-scale field
+     - Quarter-scale field
+   * - 14
+     - 99.3%
+     - 86.8%
+   * - 15
+     - 99.8%
+     - 97.3%
+   * - 16
+     - 100.0%
+     - 99.3%
+ Rounding half up also leaves a
+bias of several hundred LSB in sample (0, 0) and along column 0, which the output
+formatter drops with the border.
+
 To map a field whose largest magnitude is m to an amplitude of one, the host sets
 scale = round(4096 * 4096 / (1.64676 * m)). For a full-scale 12-bit input field at
 W = 15, m is about 11,600 and scale about 880.
