@@ -218,7 +218,8 @@ time, also in the middle of a tile or a packet, and it may be one cycle long.
   with mask_loaded clear.
 - ``out_valid``, ``out_line_start`` and ``out_line_end`` are low from the fourth
   cycle after the first cycle in which ``rst_n`` is low, and stay low until the
-  first phase of a tile accepted after the reset.
+  first phase of a tile accepted after the reset. In the three cycles before, the
+  outputs may still show phases of a tile that the reset cut.
 - The configuration registers take their reset values.
 - The first word that can be accepted is the word of the cycle after the first
   cycle in which ``rst_n`` is high again. A word in a cycle with ``rst_n`` low, or
@@ -264,7 +265,8 @@ Every error has a defined outcome, and none moves the timing of the pipeline.
      - The packet is abandoned, its color keeps mask_loaded clear, and the tile
        starts as usual
    * - Header while a mask packet has payload to come
-     - The mask packet is abandoned as above and the new header is taken
+     - The mask packet is abandoned as above, also when the new header is then
+       discarded for an unknown tag or color 3
    * - Unknown tag (0, 5 to 15)
      - The header and the payload words after it are discarded
    * - Mask or color packet with color 3
