@@ -26,7 +26,7 @@ was worked into the specification in the same way.
        section Transposes).
      - ``model/check_transpose.py`` sweeps every gap from 0 to 962 cycles, and fails
        on the row and column packings; the wrapper assertion runs in every bench
-       run; bench run ``gaps`` sends packets in gaps of 0, 1, 62, 450 and 962.
+       run; bench run ``packet_gaps`` sends packets in gaps of 0, 1, 62, 450 and 962.
    * - R2
      - Inferred clock gates have their test pin tied low, so in shift mode a gated
        bank shifts only while its functional enable happens to be high.
@@ -48,7 +48,8 @@ was worked into the specification in the same way.
      - medium
      - A mask_loaded bit for each color, cleared by reset and a mask header, set by
        the last payload word; unity coefficients until it is set.
-     - Bench runs ``nomask`` and ``reset``; gate-level runs from random starts.
+     - Bench run ``reset_traffic`` (a tile with no mask loaded, and a reset inside a mask
+       packet); gate-level runs from random starts.
    * - R5
      - A unit gate that stays closed through reset keeps stale registers, so a token
        can leave after reset and raise ``out_valid``.
@@ -63,7 +64,7 @@ was worked into the specification in the same way.
      - medium
      - The interface names the first accepting cycle; the ingress enters reset first
        and leaves it last.
-     - Bench run ``reset_edge`` puts a tile start and a packet word in the last
+     - Bench run ``reset_edges`` puts a tile start and a packet word in the last
        cycle of reset and in each of the four cycles after it; every unit asserts
        that no token reaches it in reset.
    * - R7
@@ -72,8 +73,8 @@ was worked into the specification in the same way.
      - medium
      - A host rule in cycles (header at least 2,070 cycles after the tile start) and
        a defined outcome when it is broken.
-     - The bench's protocol checker flags such a packet; run ``mask_rule`` sends one
-       at the earliest legal cycle and one too early.
+     - The bench's protocol checker flags such a packet; run ``mask_host_rule`` sends
+       one at the earliest legal cycle and three too early.
    * - R8
      - A macro clock advance built of buffers shrinks at the fast corner and leaves
        the typical-only 50 ps hold unmet.
@@ -101,5 +102,6 @@ was worked into the specification in the same way.
      - high
      - A header carries ``in_tile_start`` with ``in_packet``; payload words are
        discarded after reset, an error or a rejected header until a header arrives.
-     - Bench runs ``reset`` and ``errors`` with payload words equal to each tag, and
-       mask coefficients equal to each tag in ``config``.
+     - Bench runs ``reset_packet_tail`` (a mask packet through a reset, payload words
+       shaped like headers of each tag, coefficients equal to the tag codes) and
+       ``protocol_errors`` (a header in a tile's last cycle).

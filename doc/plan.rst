@@ -112,8 +112,9 @@ Number formats
 --------------
 
 ``FFT_WIDTH`` (W) is the width of each real and imaginary part between the ingress
-and the encode unit. It is a parameter of the top, 14 to 16, and 15 unless the
-synthesis results say otherwise. In what follows, sat(v) clamps an integer to the
+and the encode unit. It is a parameter of the top, 14 to 16. Trial synthesis gave
+68,600 cells at W = 14, 72,500 at 15 and 77,300 at 16 against an estimate of
+about 50,000 placed instances, so W is 14. In what follows, sat(v) clamps an integer to the
 W-bit two's complement range, and ``>>`` is an arithmetic shift, rounding towards
 minus infinity.
 
@@ -212,8 +213,8 @@ sample at row r and column c:
 
 Accuracy. Every forward butterfly rounds, and the inverse FFTs add 1,024 spectral
 values without scaling, so the rounding noise of the forward pair reaches the
-interior at about 17 LSB of W bits rms (55 at most), whatever W is. At W = 15 that
-is 4.4 input LSB rms. With unity coefficients the ideal output is the encode of
+interior at about 17 LSB of W bits rms (55 at most), whatever W is. At W = 14 that
+is about 8.8 input LSB rms. With unity coefficients the ideal output is the encode of
 the input field itself. ``model/accuracy.py`` compares the two on four random tiles
 at each width, counting the interior phases within one unit of 8 bits:
 
@@ -238,7 +239,7 @@ formatter drops with the border.
 
 To map a field whose largest magnitude is m to an amplitude of one, the host sets
 scale = round(4096 * 4096 / (1.64676 * m)). For a full-scale 12-bit input field at
-W = 15, m is about 11,600 and scale about 880.
+W = 14, m is about 5,800 and scale about 1,760.
 
 Transposes
 ----------
@@ -337,8 +338,9 @@ Verification
 The bit-exact model in ``model/`` computes every stage above and generates the
 bench's vectors. The self-checking bench is written from this specification and
 compares every output cycle with the model. It has at most twelve runs, and its
-workload run sends tiles back to back and prints ``FIGURE tile_interval_cycles``
-and ``FIGURE latency_cycles``. The other runs cover packets between tiles with gaps
+workload run sends tiles back to back and prints ``FIGURE tile_interval_cycles``.
+Every run prints ``FIGURE latency_cycles`` with the smallest and largest latency
+(``min_latency_cycles``, ``max_latency_cycles``) and fails if two tiles differ. The other runs cover packets between tiles with gaps
 of 0, 1, 62, 450 and 962 cycles, each configuration change, a mask packet at the
 earliest legal cycle, a tile after reset with no mask loaded, a reset in
 mid-traffic and inside a mask packet, a tile start and a packet word in the last

@@ -106,7 +106,7 @@ def test_unity_chain_returns_the_field(width):
 
 @pytest.mark.parametrize("kx, ky", [(0, 0), (1, 0), (0, 1), (3, 29), (16, 16), (31, 5)])
 def test_mask_selects_one_frequency(kx, ky):
-    width = 15
+    width = model.FFT_WIDTH
     rng = random.Random(6)
     samples = random_samples(rng)
     mask = [0] * model.SAMPLES
@@ -228,7 +228,7 @@ def test_arccos_error_under_half_an_output_unit():
 
 
 def test_encode_against_float():
-    width = 15
+    width = model.FFT_WIDTH
     rng = random.Random(11)
     checked = 0
     for _ in range(5000):
@@ -285,7 +285,7 @@ def tile_outputs(result, start, count=576):
     return [o for o in result.outputs[first:first + 24 * 32] if o.valid][:count]
 
 
-def expected_interior(samples, config=None, mask=None, width=15):
+def expected_interior(samples, config=None, mask=None, width=model.FFT_WIDTH):
     phases = model.tile_to_phases(samples, config or model.TileConfig(), mask, width)
     return [phases[r][c] for r in range(4, 28) for c in range(4, 28)]
 

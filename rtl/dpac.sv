@@ -5,7 +5,7 @@
 // and no other unit can be in reset when a tile token reaches it. The scan chains
 // are stitched after placement and only their ports stand here.
 module dpac #(
-  parameter int FFT_WIDTH = 15
+  parameter int FFT_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,

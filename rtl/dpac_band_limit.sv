@@ -7,7 +7,7 @@
 // words from the ingress are written in the cycles between reads, and a write that
 // meets a read of the same memory waits one cycle in its request register.
 module dpac_band_limit #(
-  parameter int FFT_WIDTH = 15
+  parameter int FFT_WIDTH = 14
 ) (
   input  logic                        clk,
   input  logic                        reset,

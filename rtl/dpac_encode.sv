@@ -4,7 +4,7 @@
 // or subtracted from the phase on the two checkerboard sites. The sum is rounded to
 // 8 bits and delayed to the unit's fixed latency of 36 cycles.
 module dpac_encode #(
-  parameter int FFT_WIDTH = 15
+  parameter int FFT_WIDTH = 14
 ) (
   input  logic                        clk,
   input  logic                        reset,

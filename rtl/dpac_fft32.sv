@@ -6,7 +6,7 @@
 // from the tile token, so a new tile can start while the last one drains.
 module dpac_fft32 #(
   parameter bit INVERSE = 1'b0,
-  parameter int FFT_WIDTH = 15
+  parameter int FFT_WIDTH = 14
 ) (
   input  logic                        clk,
   input  logic                        reset,

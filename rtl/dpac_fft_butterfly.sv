@@ -5,7 +5,7 @@
 // the line. That loop, from the end of the line through the adders to its head, is
 // a single cycle.
 module dpac_fft_butterfly #(
-  parameter int FFT_WIDTH = 15,
+  parameter int FFT_WIDTH = 14,
   parameter int SPAN_LOG = 4,
   parameter bit INVERSE = 1'b0,
   parameter bit ROTATE = 1'b0

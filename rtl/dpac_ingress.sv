@@ -7,7 +7,7 @@
 // Headers load the configuration registers, and mask payload words are gathered
 // four at a time into one mask word for the band-limit stage.
 module dpac_ingress #(
-  parameter int FFT_WIDTH = 15
+  parameter int FFT_WIDTH = 14
 ) (
   input  logic                        clk,
   input  logic                        reset,

@@ -7,7 +7,7 @@
 // memory word holds the diagonal neighbours (u, v) and (u xor 1, v xor 1) so that
 // no word is ever read and written in the same cycle.
 module dpac_transpose #(
-  parameter int FFT_WIDTH = 15
+  parameter int FFT_WIDTH = 14
 ) (
   input  logic                        clk,
   input  logic                        reset,

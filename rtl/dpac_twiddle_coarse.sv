@@ -3,7 +3,7 @@
 // by a constant as shifted copies in carry-save form, and the third adds, drops the
 // 14 fraction bits and saturates.
 module dpac_twiddle_coarse #(
-  parameter int FFT_WIDTH = 15,
+  parameter int FFT_WIDTH = 14,
   parameter bit INVERSE = 1'b0
 ) (
   input  logic                        clk,

@@ -3,7 +3,7 @@
 // products are formed as radix-4 Booth rows and reduced in carry-save form, and the
 // last stage adds, drops the 14 fraction bits and saturates.
 module dpac_twiddle_fine #(
-  parameter int FFT_WIDTH = 15,
+  parameter int FFT_WIDTH = 14,
   parameter bit INVERSE = 1'b0
 ) (
   input  logic                        clk,
