@@ -1,0 +1,9 @@
+# Scan shift mode, for sign-off
+
+create_clock -name clk -period 5000 [get_ports clk]
+
+# Shift mode is timed with every scan multiplexer selecting its scan input
+# and every clock gate forced open by its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/dpac_common.sdc

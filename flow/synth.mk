@@ -1,0 +1,10 @@
+# Synthesis
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Scan flop swap on the synthesized netlist
+export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
