@@ -50,7 +50,8 @@
       "+test=reset_edges",
       "+test=reset_packet_tail",
       "+test=protocol_errors",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=amplitude_edges"
     ]
   },
   "spec": "doc/plan.rst",
