@@ -8,6 +8,7 @@ SIGNOFF_OUT = build/signoff
 .PHONY: test ci model-test transpose-check cases bench function early floorplan-check signoff
 
 include flow/flow.mk
+include tb/gate/gate.mk
 
 # Model
 model-test:
@@ -23,9 +24,9 @@ transpose-check:
 cases:
 	python3 tests/gen_cases.py
 
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -34,6 +35,15 @@ bench:
 early: flow-global-place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-# Continuous integration
+# Continuous integration: the RTL checks and the layout checks side by side
+CI_FUNCTION = model-test transpose-check function
+CI_LAYOUT = flow-ci flow-ci-test early floorplan-check floorplan-check-test \
+  scan-shift scan-shift-test reset-x reset-x-test
+.PHONY: ci-function ci-layout
 test: ci
-ci: model-test transpose-check function flow-ci flow-ci-test early floorplan-check floorplan-check-test
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+ci-function:
+	$(MAKE) --no-print-directory -j1 $(CI_FUNCTION)
+ci-layout:
+	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)

@@ -300,7 +300,10 @@ Each unit's datapath sits behind one clock gate, ``dpac_clock_gate`` (``ICGx1``)
 enabled while the unit holds tile data or the internal reset is asserted, so a
 reset reaches every register behind a gate. Token, valid and line-marker registers
 run on the free clock. The gate's test enable is ``scan_en``. Sixteen scan chains
-are stitched after global placement, and their ports already stand in the RTL.
+are stitched after global placement, and their ports already stand in the RTL with
+``scan_out`` tied low. A chain's last register may have no reset, so it reaches
+``scan_out`` through an AND with ``scan_en``, which keeps ``scan_out`` low outside
+shift as in the RTL.
 
 Memory clocking. The macros have only a typical timing view with 50 ps of hold on
 their inputs at every corner. We clock them ahead of the register tree, with an
@@ -313,8 +316,9 @@ Floorplan
 
 The data flows from west to east and the floorplan follows it. Utilization is the
 cell area of the scan netlist plus 3,331 um2 of macros, over the core area. The
-core is a rectangle 1.6 times as wide as high at 50% utilization. With an estimated
-7,000 um2 of cells that is about 182 x 114 um. The outline is sized at RTL freeze
+core is a rectangle 1.6 times as wide as high at 50% utilization. The trial scan
+netlist at W = 14 has 9,183 um2 of cells, which gives a core of 200.4 x 125.3 um
+(the plan's estimate of 7,000 um2 gave 182 x 114 um). The outline is sized at RTL freeze
 from the frozen scan netlist, together with the north strip whose removal takes the
 same netlist to 55% for the short outline.
 
@@ -324,7 +328,9 @@ the middle beside the band-limit logic, and the second transpose about 60% of th
 way across. Every macro lies below 85% of the core height, and flush with a core
 edge or at least 14 um from it, so that no short row loses its taps. Inputs are on
 the west edge and outputs on the east, both in the lower 85% of their edge, and
-clock, reset and scan pins are on the south edge.
+clock, reset and scan pins are on the south edge. Global placement pulls the input
+registers towards the ingress logic, so after it every port register is moved
+beside its pin and legalized there.
 
 The power grid has M1 and M2 rails and straps on M5 to M9. M6 and M8 both run
 horizontally, so straps on M7 join them. M8 and M9 carry only power, and the M9

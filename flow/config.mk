@@ -35,3 +35,6 @@ export MAX_ROUTING_LAYER = M7
 include $(DPAC_ROOT)/flow/synth.mk
 include $(DPAC_ROOT)/flow/floorplan.mk
 include $(DPAC_ROOT)/flow/place.mk
+include $(DPAC_ROOT)/flow/cts.mk
+include $(DPAC_ROOT)/flow/route.mk
+include $(DPAC_ROOT)/flow/final.mk

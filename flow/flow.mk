@@ -24,7 +24,7 @@ FLOW_RTL = $(shell python3 flow/design_files.py $(FLOW_DESIGN_JSON) files)
 FLOW_SDC = constraints/dpac_flow.sdc constraints/dpac_common.sdc
 FLOW_CORE_SIZE = $(FLOW_WORK)/core_size.txt
 
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-place-report flow-place-image flow-ci floorplan-check floorplan-check-test
+.PHONY: flow-outline flow-synth flow-floorplan flow-global-place flow-place flow-place-report flow-place-image flow-ci floorplan-check floorplan-check-test
 
 # Synthesis and scan flop swap
 flow-synth:
@@ -51,7 +51,8 @@ flow-floorplan: flow-synth
 flow-global-place: flow-floorplan
 	$(FLOW_STAGE) global-place $(FLOW_STAMPS) \
 	  --inputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/place.mk \
-	    flow/scripts/set_rc.tcl flow/scripts/scan_stitch.tcl \
+	    flow/scripts/set_rc.tcl flow/scripts/global_place_post.tcl flow/scripts/port_registers.tcl \
+	    flow/scripts/scan_stitch.tcl \
 	  --outputs $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
@@ -59,7 +60,7 @@ flow-global-place: flow-floorplan
 # Repair and legalization
 flow-place: flow-global-place
 	$(FLOW_STAGE) place $(FLOW_STAMPS) \
-	  --inputs $(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk flow/place.mk \
+	  --inputs $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/place.mk \
 	    flow/scripts/set_rc.tcl flow/scripts/repair_place.tcl \
 	  --outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
@@ -137,8 +138,14 @@ floorplan-check-test: flow-global-place
 flow-place-report: flow-place
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
+include flow/back.mk
 
 # Placement picture, cells coloured by unit
 flow-place-image: flow-place
 	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_RESULTS)/3_place.png IMAGE_SCALE=4 \
 	  openroad -python -no_splash -exit flow/scripts/layout_image.py
+
+# Full and short outlines from the scan netlist
+flow-outline: flow-floorplan
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb OUTLINE_FILE=$(FLOW_WORK)/outline.txt \
+	  $(FLOW_OPENROAD) flow/scripts/outline.tcl

@@ -12,6 +12,7 @@ set min_gap 14.0
 set signal_top_layer M7
 set supply_layers {M8 M9}
 set supply_pin_layer M9
+set slvt_limit 25.0
 
 set failures 0
 proc fail {rule message} {
@@ -76,6 +77,28 @@ foreach {name value} [list die_lx [$die xMin] die_ly [$die yMin] die_ux [$die xM
 }
 set core_height [expr {$core_uy - $core_ly}]
 set die_height [expr {$die_uy - $die_ly}]
+
+# Threshold voltages: SLVT on at most a quarter of the instances, physical
+# cells and macros left out of both counts
+set instances 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_physical $master] || [$master isBlock]} {
+    continue
+  }
+  incr instances
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$instances ? 100.0 * $slvt / $instances : 100.0}]
+set summary "$slvt of $instances instances ([format %.1f $slvt_share]%)"
+if {$instances == 0 || $slvt_share > $slvt_limit} {
+  fail slvt "$summary, limit $slvt_limit%"
+} else {
+  pass slvt $summary
+}
 
 # Macro keep-outs: below 85% of the core height, flush with each core edge or
 # at least 14 um from it, and no gap under 14 um between neighbours
@@ -336,7 +359,19 @@ if {$gates == 0} {
 }
 
 # Scan chains: each runs from scan_in[i] through SI and QN, over buffers
-# only, to scan_out[i], and together they hold every scan register once
+# and the AND with scan_en that ends a chain, to scan_out[i], and together
+# they hold every scan register once
+proc is_scan_gate {inst entry} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && $term ne $entry && [source_of $term] eq "scan_en"} {
+      return 1
+    }
+  }
+  return 0
+}
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -354,7 +389,7 @@ proc chain_loads {net} {
       }
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list register $inst]
-      } elseif {[is_buffer $inst]} {
+      } elseif {[is_buffer $inst] || [is_scan_gate $inst $iterm]} {
         foreach term [$inst getITerms] {
           if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
             lappend nets [$term getNet]

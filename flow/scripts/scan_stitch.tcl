@@ -62,6 +62,9 @@ proc tie_net {net} {
   }
 }
 
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [buffered [port_net $block scan_en]]
+
 # Scan pin pairs from west to east
 set pairs {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
@@ -107,20 +110,18 @@ foreach chain $chains {
     lappend names [json::write string [$inst getName]]
   }
 
-  # The chain's last QN takes over the loads of the tie cell on scan_out
+  # The tie cell on scan_out gives way to an AND of the chain's last QN with
+  # scan_en. The last register may have no reset, and the gate keeps scan_out
+  # low outside shift as the RTL's tie did, so it is never unknown after reset.
   lassign [tie_net [port_net $block "scan_out\[$chain\]"]] tie tied
-  foreach iterm [$tied getITerms] {
-    if {[$iterm getInst] ne $tie} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  foreach bterm [$tied getBTerms] {
-    $bterm disconnect
-    $bterm connect $net
-  }
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_enable
   odb::dbInst_destroy $tie
-  odb::dbNet_destroy $tied
+  [$gate findITerm Y] connect $tied
+  lassign [$inst getLocation] last_x last_y
+  $gate setLocation $last_x $last_y
+  $gate setPlacementStatus PLACED
 
   lappend report [json::write object \
     scan_in [json::write string "scan_in\[$chain\]"] \

@@ -1,7 +1,7 @@
 # A placed design broken once for each floorplan and scan target, which
 # scripts/check_floorplan.tcl must report under each of these rules
 # (MAX_ROUTING_LAYER is raised in a copy of flow/config.mk for layers):
-# rules: utilization keep-out orientation pins layers test-enable scan
+# rules: utilization slvt keep-out orientation pins layers test-enable scan
 
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -25,6 +25,18 @@ foreach inst [$block getInsts] {
 # Core a fifth narrower, so the same cells fill more of it
 $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] \
   [expr {[$core xMax] - [$core dx] / 5}] [$core yMax]]
+
+# Every third logic cell swapped to its SLVT twin
+set index 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*)_L$} $name -> base] && [incr index] % 3 == 0} {
+    set twin [[ord::get_db] findMaster ${base}_SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+    }
+  }
+}
 
 # A transpose bank raised to the top of the core
 set bank [first_macro $block *transpose_1*]

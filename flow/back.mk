@@ -1,0 +1,48 @@
+# Implementation flow from the placed design: clock tree, routing, final report and GDS
+
+# The back of the flow rebuilds the placement first. With FLOW_FRONT empty,
+# it starts from the 3_place.odb and 3_place.sdc already in FLOW_RESULTS.
+FLOW_FRONT = flow-place
+FLOW_CLOCK_STAGE = 4_cts
+
+.PHONY: flow-cts flow-global-route flow-route flow-final flow-clock-report
+
+# Clock tree, memory clock taps, repair against the tree
+flow-cts: $(FLOW_FRONT)
+	$(FLOW_STAGE) cts $(FLOW_STAMPS) \
+	  --inputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk flow/cts.mk \
+	    flow/scripts/set_rc.tcl flow/scripts/cts_arrival.tcl flow/scripts/cts_detach_memories.tcl \
+	    flow/scripts/cts_memory_tap.tcl \
+	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
+	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-4_1_cts do-4_cts"
+
+# Global route with repair and antenna repair
+flow-global-route: flow-cts
+	$(FLOW_STAGE) global-route $(FLOW_STAMPS) \
+	  --inputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/cts.mk flow/route.mk \
+	    flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl \
+	  --outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt"
+
+# Detailed route, antenna repair and filler cells
+flow-route: flow-global-route
+	$(FLOW_STAGE) route $(FLOW_STAMPS) \
+	  --inputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/route.mk \
+	    flow/scripts/set_rc.tcl \
+	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# Extraction, final report at each corner, and GDS
+flow-final: flow-route
+	$(FLOW_STAGE) final $(FLOW_STAMPS) \
+	  --inputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/final.mk \
+	    flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
+	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
+	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
+
+# Skew, insertion, port registers, memory clock advance and memory hold of
+# one stage (FLOW_CLOCK_STAGE: 3_place, 4_cts, 5_1_grt or 6_final)
+flow-clock-report: flow-cts
+	CLOCK_REPORT_STAGE=$(FLOW_CLOCK_STAGE) $(FLOW_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(FLOW_CLOCK_STAGE)

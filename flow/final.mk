@@ -1,0 +1,3 @@
+# Final report and GDS
+
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_corners.tcl

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures come from the run's
+own reports, and a dash means that the stage did not reach the figure. Setup is
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, and
+before the clock tree it is timed with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+   * - ``synth-widths``
+     - synthesis at W = 14, 15 and 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,604, 9,077, 9,682
+   * - ``place-w15``
+     - detailed placement, W = 15
+     - +65.2
+     - 0
+     - 
+     - 
+     - 
+     - 9,402
+   * - ``place-w14``
+     - detailed placement, W = 14
+     - +64.2
+     - 0
+     - 
+     - 
+     - 
+     - 8,921
+   * - ``place-ports``
+     - detailed placement, W = 14
+     - +31.6
+     - 0
+     - 
+     - 
+     - 
+     - 8,922
+   * - ``bench-w14``
+     - RTL bench and mutants, W = 14
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
+(``make flow-place-image``) from the database of run ``place-ports``.
