@@ -34,6 +34,12 @@ $(GATE_CELLS): $(GATE_LIBERTY) tb/gate/cell_models.py
 	  -p "read_liberty -ignore_miss_func $(GATE_WORK)/lib/*.lib; write_verilog -noattr $(GATE_WORK)/cells_liberty.v"
 	python3 tb/gate/cell_models.py $(GATE_WORK)/cells_liberty.v $@
 
+# The flow's own database, built first when it is missing
+ifeq ($(GATE_RESULTS),$(FLOW_RESULTS))
+$(GATE_ODB) $(GATE_CHAINS): | flow-global-place
+	test -f $@
+endif
+
 # Netlist and chain list
 $(GATE_NETLIST): $(GATE_ODB) tb/gate/write_netlist.tcl
 	mkdir -p $(GATE_WORK)
