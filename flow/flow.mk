@@ -116,8 +116,9 @@ flow-ci-test: flow-global-place
 
 # Floorplan and scan targets on the placed design
 FLOW_CHECK_FLOORPLAN = $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+FLOORPLAN_CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 floorplan-check: flow-global-place
-	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb PLACED_ODB=$(FLOORPLAN_CHECK_ODB) \
 	  FLOW_CONFIG=flow/config.mk $(FLOW_CHECK_FLOORPLAN)
 
 # The same check on a copy broken once for each rule must report all of them
