@@ -322,6 +322,34 @@ netlist at W = 14 has 9,183 um2 of cells, which gives a core of 200.4 x 125.3 um
 from the frozen scan netlist, together with the north strip whose removal takes the
 same netlist to 55% for the short outline.
 
+RTL freeze. The RTL is frozen at commit 5dda1de (``FFT_WIDTH`` 14). Later RTL
+changes need a reason from a report, a review or a failing test. The frozen scan
+netlist has 9,183 um2 of cells and 3,331 um2 of macros, which fixes both outlines
+(``make flow-outline``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+     - Utilization
+   * - full
+     - 200.448 x 125.280
+     - 204.768 x 129.600
+     - 26,537.9
+     - 49.8%
+   * - short, north strip of 11.880 um removed
+     - 200.448 x 113.400
+     - 204.768 x 117.720
+     - 24,105.3
+     - 55.0%
+
+The strip is a whole number of row pairs, the one that comes nearest 55%. The
+west and east pins sit about 55 um above the south edge, inside the lower 85% of
+the short outline's edges (100 um), so they keep their coordinates.
+
 The first transpose's four macros stand about a quarter of the way across, as two
 facing pairs whose pin edges share one routing channel. The mask macros stand near
 the middle beside the band-limit logic, and the second transpose about 60% of the

@@ -49,6 +49,14 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 
      - 8,922
+   * - ``route-w14``
+     - GDS, whole sign-off run (FAIL)
+     - +28.1
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 2 router, 0 deck
+     - 9,362
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 

@@ -72,8 +72,10 @@ foreach pin $::memory_clock_pins {
 set drivers {}
 dict for {inst_name iterms} $memory_pins {
   lassign [centroid $iterms] x y
+  # Instance and net take different names, or the netlist and SPEF cannot
+  # tell them apart
   set name memory_clock_[string map {/ _} $inst_name]
-  set driver [odb::dbInst_create $block $buffer_master $name]
+  set driver [odb::dbInst_create $block $buffer_master ${name}_driver]
   $driver setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
   $driver setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]

@@ -63,6 +63,7 @@ proc tie_net {net} {
 }
 
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set scan_enable [buffered [port_net $block scan_en]]
 
 # Scan pin pairs from west to east
@@ -118,10 +119,23 @@ foreach chain $chains {
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_enable
   odb::dbInst_destroy $tie
-  [$gate findITerm Y] connect $tied
   lassign [$inst getLocation] last_x last_y
   $gate setLocation $last_x $last_y
   $gate setPlacementStatus PLACED
+
+  # A tied output got no port buffer, so the gate drives the pin through one
+  if {[llength [$tied getBTerms]] > 0} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $tied
+    set pin_box [[lindex [[lindex [$tied getBTerms] 0] getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 2 * [$block getDbUnitsPerMicron]}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    [$gate findITerm Y] connect $tied
+  }
 
   lappend report [json::write object \
     scan_in [json::write string "scan_in\[$chain\]"] \
