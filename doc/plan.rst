@@ -351,8 +351,10 @@ west and east pins sit about 55 um above the south edge, inside the lower 85% of
 the short outline's edges (100 um), so they keep their coordinates.
 
 The first transpose's four macros stand about a quarter of the way across, as two
-facing pairs whose pin edges share one routing channel. The mask macros stand near
-the middle beside the band-limit logic, and the second transpose about 60% of the
+facing pairs whose pin edges share one routing channel. The three mask macros stand near
+the middle beside the band-limit logic, stacked with one 2.16 um row grid between
+them, since abutting macros left the lowest pin's M4 wire too close to the macro
+below, and the second transpose about 60% of the
 way across. Every macro lies below 85% of the core height, and flush with a core
 edge or at least 14 um from it, so that no short row loses its taps. Inputs are on
 the west edge and outputs on the east, both in the lower 85% of their edge, and

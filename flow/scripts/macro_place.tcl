@@ -87,13 +87,18 @@ place_transpose $transpose_1 $transpose_1_x $core_ly $channel
 set transpose_1_ux [expr {$transpose_1_x + $transpose_width}]
 
 # Mask memories near the middle, stacked against the south edge, pins facing
-# west to the band-limit logic, with room for its buffers beside the first transpose
+# west to the band-limit logic, with room for its buffers beside the first transpose.
+# A mask macro's lowest pin (rd_out[0]) lies 0.048 um above its bottom edge, so
+# with the macros abutting, its M4 wire stood too close to the obstruction of the
+# macro below (two M4 spacing violations in the first routed run). One row grid
+# between them keeps that wire clear; the gap's rows join the channel to the west.
 lassign [size_of [lindex $masks 0]] mask_width mask_height
 set mask_x [snap [expr {$core_lx + 0.5 * $core_width - $mask_width / 2}] $x_grid]
 set mask_x [expr {max($mask_x, ceil(($transpose_1_ux + $min_gap) / $x_grid) * $x_grid)}]
+set mask_pitch [expr {$mask_height + $y_grid}]
 set row 0
 foreach inst $masks {
-  place $inst $mask_x [expr {$core_ly + $row * $mask_height}] R0
+  place $inst $mask_x [expr {$core_ly + $row * $mask_pitch}] R0
   incr row
 }
 set mask_ux [expr {$mask_x + $mask_width}]
