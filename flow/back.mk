@@ -47,16 +47,20 @@ flow-clock-report: flow-cts
 	CLOCK_REPORT_STAGE=$(FLOW_CLOCK_STAGE) $(FLOW_RUN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(FLOW_CLOCK_STAGE)
 
-# Hand-off views: GDS, LEF, netlist, SPEF, SDC and a Liberty model a corner.
-# Each corner's model is written in a session of its own, since with both
-# corners loaded the fast model takes the slow clock-to-output delays.
+# Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC by mode, and a Liberty
+# model a corner. Each corner's model is written in a session of its own, since
+# with both corners loaded the fast model takes the slow clock-to-output delays.
 FLOW_HANDOFF = build/handoff
 .PHONY: flow-handoff
 flow-handoff: flow-final
-	for corner in slow fast; do \
-	  $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CORNERS=$$corner do-generate_abstract || exit 1; \
-	done
+	rm -rf $(FLOW_HANDOFF)
 	mkdir -p $(FLOW_HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/dpac.lef $(FLOW_RESULTS)/dpac_slow.lib $(FLOW_RESULTS)/dpac_fast.lib \
-	  constraints/dpac_common.sdc constraints/dpac_func.sdc constraints/dpac_shift.sdc $(FLOW_HANDOFF)
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) \
+	    $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=2 CORNERS=$$corner run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/dpac.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/dpac.spef
+	cp constraints/dpac_common.sdc constraints/dpac_func.sdc constraints/dpac_shift.sdc $(FLOW_HANDOFF)
+	ls -l $(FLOW_HANDOFF)
