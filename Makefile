@@ -9,6 +9,7 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include tb/gate/gate.mk
+include eco/short/short.mk
 
 # Model
 model-test:

@@ -4,8 +4,13 @@
 #   FLOORPLAN_ODB  database after floorplan (utilization of the scan netlist)
 #   PLACED_ODB     database after global placement or later (everything else)
 #   FLOW_CONFIG    the flow's config.mk (routing layers)
+#   UTILIZATION_TARGET  optional, in percent: 50 for the full outline (the
+#                  default) and 55 for the short one
 
 set utilization_target 50.0
+if {[info exists ::env(UTILIZATION_TARGET)]} {
+  set utilization_target $::env(UTILIZATION_TARGET)
+}
 set utilization_tolerance 1.0
 set height_limit 0.85
 set min_gap 14.0

@@ -1,0 +1,86 @@
+# Short outline: the frozen netlist in the outline without the north strip.
+# It starts from the full-size design's globally placed database, whose scan
+# chains and port registers it keeps, and makes the floorplan, placement, clock
+# tree, routing and GDS again in build/eco-short with the frozen flow's scripts.
+# Only the hook after global placement differs: port registers go beside their
+# pins again, and the chains are not stitched anew.
+
+ECO_SHORT_STRIP = 11.880
+ECO_SHORT_WORK = build/eco-short
+ECO_SHORT_RESULTS = $(ECO_SHORT_WORK)/results/asap7/dpac/base
+ECO_SHORT_STAMPS = $(ECO_SHORT_WORK)/stamps
+ECO_SHORT_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) \
+	WORK_HOME=$(CURDIR)/$(ECO_SHORT_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/scripts/port_registers.tcl
+
+.PHONY: eco-short-floorplan eco-short-global-place eco-short-place eco-short-cts \
+  eco-short-global-route eco-short-route eco-short-final
+
+eco-short-floorplan: flow-global-place
+	$(FLOW_STAGE) floorplan $(ECO_SHORT_STAMPS) \
+	  --inputs $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
+	    flow/floorplan.mk eco/short/short.mk eco/short/floorplan.tcl flow/scripts/macro_place.tcl \
+	    flow/scripts/pdn.tcl \
+	  --outputs $(ECO_SHORT_RESULTS)/2_floorplan.odb $(ECO_SHORT_RESULTS)/2_floorplan.sdc \
+	  -- "mkdir -p $(ECO_SHORT_RESULTS) && cp $(FLOW_RESULTS)/2_floorplan.sdc $(ECO_SHORT_RESULTS)/2_floorplan.sdc && \
+	    ECO_START_ODB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb ECO_NORTH_STRIP=$(ECO_SHORT_STRIP) \
+	    $(ECO_SHORT_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/short/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan_short"
+
+eco-short-global-place: eco-short-floorplan
+	$(FLOW_STAGE) global-place $(ECO_SHORT_STAMPS) \
+	  --inputs $(ECO_SHORT_RESULTS)/2_floorplan.odb $(ECO_SHORT_RESULTS)/2_floorplan.sdc flow/config.mk \
+	    flow/place.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/port_registers.tcl \
+	  --outputs $(ECO_SHORT_RESULTS)/3_3_place_gp.odb \
+	  -- "$(ECO_SHORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
+
+eco-short-place: eco-short-global-place
+	$(FLOW_STAGE) place $(ECO_SHORT_STAMPS) \
+	  --inputs $(ECO_SHORT_RESULTS)/3_3_place_gp.odb $(ECO_SHORT_RESULTS)/2_floorplan.sdc flow/config.mk \
+	    flow/place.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/repair_place.tcl \
+	  --outputs $(ECO_SHORT_RESULTS)/3_place.odb $(ECO_SHORT_RESULTS)/3_place.sdc \
+	  -- "$(ECO_SHORT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
+
+eco-short-cts: eco-short-place
+	$(FLOW_STAGE) cts $(ECO_SHORT_STAMPS) \
+	  --inputs $(ECO_SHORT_RESULTS)/3_place.odb $(ECO_SHORT_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk \
+	    flow/cts.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/cts_arrival.tcl \
+	    flow/scripts/cts_detach_memories.tcl flow/scripts/cts_memory_tap.tcl \
+	  --outputs $(ECO_SHORT_RESULTS)/4_cts.odb $(ECO_SHORT_RESULTS)/4_cts.sdc \
+	  -- "$(ECO_SHORT_ORFS) do-4_1_cts do-4_cts"
+
+eco-short-global-route: eco-short-cts
+	$(FLOW_STAGE) global-route $(ECO_SHORT_STAMPS) \
+	  --inputs $(ECO_SHORT_RESULTS)/4_cts.odb $(ECO_SHORT_RESULTS)/4_cts.sdc flow/config.mk flow/cts.mk \
+	    flow/route.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl \
+	  --outputs $(ECO_SHORT_RESULTS)/5_1_grt.odb $(ECO_SHORT_RESULTS)/5_1_grt.sdc \
+	  -- "$(ECO_SHORT_ORFS) do-5_1_grt"
+
+eco-short-route: eco-short-global-route
+	$(FLOW_STAGE) route $(ECO_SHORT_STAMPS) \
+	  --inputs $(ECO_SHORT_RESULTS)/5_1_grt.odb $(ECO_SHORT_RESULTS)/5_1_grt.sdc flow/config.mk \
+	    flow/route.mk eco/short/short.mk flow/scripts/set_rc.tcl \
+	  --outputs $(ECO_SHORT_RESULTS)/5_route.odb $(ECO_SHORT_RESULTS)/5_route.sdc \
+	  -- "$(ECO_SHORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+eco-short-final: eco-short-route
+	$(FLOW_STAGE) final $(ECO_SHORT_STAMPS) \
+	  --inputs $(ECO_SHORT_RESULTS)/5_route.odb $(ECO_SHORT_RESULTS)/5_route.sdc flow/config.mk \
+	    flow/final.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
+	  --outputs $(ECO_SHORT_RESULTS)/6_final.odb $(ECO_SHORT_RESULTS)/6_final.gds \
+	  -- "$(ECO_SHORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
+
+# Sign-off of the short outline: the project's own checks on its final
+# database (utilization at 55%, the scan shift along the full-size layout's
+# chains, reset, clock report), then every check of the command with the
+# short outline's configuration
+.PHONY: signoff-short
+signoff-short: eco-short-final flow-final
+	status=0; \
+	UTILIZATION_TARGET=55 $(MAKE) --no-print-directory -k -o flow-global-place -o flow-cts $(OWN_CHECKS) \
+	  FLOW_WORK=$(ECO_SHORT_WORK) FLOW_CLOCK_STAGE=6_final \
+	  FLOORPLAN_CHECK_ODB=$(ECO_SHORT_RESULTS)/6_final.odb GATE_RESULTS=$(ECO_SHORT_RESULTS) \
+	  GATE_ODB=$(ECO_SHORT_RESULTS)/6_final.odb GATE_CHAINS=$(FLOW_RESULTS)/scan_chains.json \
+	  GATE_WORK=build/gate-short || status=1; \
+	signoff run signoff/dpac_short.toml -j 8 --record --out $(SIGNOFF_OUT)/dpac-short || status=1; \
+	exit $$status
