@@ -51,6 +51,7 @@ signoff: flow-final
 # Continuous integration: the RTL checks and the layout checks side by side
 CI_FUNCTION = model-test transpose-check function
 CI_LAYOUT = flow-ci flow-ci-test early floorplan-check floorplan-check-test \
+  eco-short-floorplan-check eco-short-floorplan-check-test \
   scan-shift scan-shift-test reset-x reset-x-test
 .PHONY: ci-function ci-layout
 test: ci

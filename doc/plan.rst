@@ -362,6 +362,21 @@ clock, reset and scan pins are on the south edge. Global placement pulls the inp
 registers towards the ingress logic, so after it every port register is moved
 beside its pin and legalized there.
 
+Short outline. The short outline is an ECO on the full-size design's database,
+so that the frozen RTL and flow scripts stay as they are (``make eco-short-final``,
+scripts in ``eco/short``). It starts from the full-size globally placed database,
+which holds the frozen scan netlist with its stitched chains and port buffers. The
+die and core lose the north strip; the signal pins stay fixed at their
+coordinates; the taps, rows and power grid are made again, and the macros are
+placed again by the full-size macro placement script on the shorter core. The rest
+of the flow then runs as for the full size, except that the chains are not
+stitched again: port registers go beside their pins once more, and repair, the
+clock tree, routing and GDS are new. Its sign-off configuration,
+``signoff/dpac_short.toml``, has the same limits and a frozen table that holds the
+ports, the logic (up to sizes and buffers) and the pin shapes to those of the
+full-size layout. The scan shift simulation of the short outline follows the chain
+list of the full-size layout, so it fails if a chain changed.
+
 The power grid has M1 and M2 rails and straps on M5 to M9. M6 and M8 both run
 horizontally, so straps on M7 join them. M8 and M9 carry only power, and the M9
 straps are the block's supply pins. Signals use M1 to M7. The static IR drop stays

@@ -6,6 +6,8 @@
 #   FLOW_CONFIG    the flow's config.mk (routing layers)
 #   UTILIZATION_TARGET  optional, in percent: 50 for the full outline (the
 #                  default) and 55 for the short one
+#   CORE_ODB       optional database whose core the utilization is taken over
+#                  (the short outline's), default FLOORPLAN_ODB
 
 set utilization_target 50.0
 if {[info exists ::env(UTILIZATION_TARGET)]} {
@@ -47,8 +49,12 @@ proc is_physical {master} {
 
 # Utilization of the scan netlist at floorplan
 set block [open_block $::env(FLOORPLAN_ODB)]
-set core [$block getCoreArea]
-set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
+set core_block $block
+if {[info exists ::env(CORE_ODB)]} {
+  set core_block [open_block $::env(CORE_ODB)]
+}
+set core [$core_block getCoreArea]
+set core_area [expr {[microns $core_block [$core dx]] * [microns $core_block [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

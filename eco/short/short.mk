@@ -20,7 +20,7 @@ ECO_SHORT_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 eco-short-floorplan: flow-global-place
 	$(FLOW_STAGE) floorplan $(ECO_SHORT_STAMPS) \
 	  --inputs $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk \
-	    flow/floorplan.mk eco/short/short.mk eco/short/floorplan.tcl flow/scripts/macro_place.tcl \
+	    flow/floorplan.mk eco/short/floorplan.tcl flow/scripts/macro_place.tcl \
 	    flow/scripts/pdn.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/2_floorplan.odb $(ECO_SHORT_RESULTS)/2_floorplan.sdc \
 	  -- "mkdir -p $(ECO_SHORT_RESULTS) && cp $(FLOW_RESULTS)/2_floorplan.sdc $(ECO_SHORT_RESULTS)/2_floorplan.sdc && \
@@ -30,21 +30,21 @@ eco-short-floorplan: flow-global-place
 eco-short-global-place: eco-short-floorplan
 	$(FLOW_STAGE) global-place $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/2_floorplan.odb $(ECO_SHORT_RESULTS)/2_floorplan.sdc flow/config.mk \
-	    flow/place.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/port_registers.tcl \
+	    flow/place.mk flow/scripts/set_rc.tcl flow/scripts/port_registers.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/3_3_place_gp.odb \
 	  -- "$(ECO_SHORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
 
 eco-short-place: eco-short-global-place
 	$(FLOW_STAGE) place $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/3_3_place_gp.odb $(ECO_SHORT_RESULTS)/2_floorplan.sdc flow/config.mk \
-	    flow/place.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/repair_place.tcl \
+	    flow/place.mk flow/scripts/set_rc.tcl flow/scripts/repair_place.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/3_place.odb $(ECO_SHORT_RESULTS)/3_place.sdc \
 	  -- "$(ECO_SHORT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
 
 eco-short-cts: eco-short-place
 	$(FLOW_STAGE) cts $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/3_place.odb $(ECO_SHORT_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk \
-	    flow/cts.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/cts_arrival.tcl \
+	    flow/cts.mk flow/scripts/set_rc.tcl flow/scripts/cts_arrival.tcl \
 	    flow/scripts/cts_detach_memories.tcl flow/scripts/cts_memory_tap.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/4_cts.odb $(ECO_SHORT_RESULTS)/4_cts.sdc \
 	  -- "$(ECO_SHORT_ORFS) do-4_1_cts do-4_cts"
@@ -52,34 +52,54 @@ eco-short-cts: eco-short-place
 eco-short-global-route: eco-short-cts
 	$(FLOW_STAGE) global-route $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/4_cts.odb $(ECO_SHORT_RESULTS)/4_cts.sdc flow/config.mk flow/cts.mk \
-	    flow/route.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl \
+	    flow/route.mk flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/5_1_grt.odb $(ECO_SHORT_RESULTS)/5_1_grt.sdc \
 	  -- "$(ECO_SHORT_ORFS) do-5_1_grt"
 
 eco-short-route: eco-short-global-route
 	$(FLOW_STAGE) route $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/5_1_grt.odb $(ECO_SHORT_RESULTS)/5_1_grt.sdc flow/config.mk \
-	    flow/route.mk eco/short/short.mk flow/scripts/set_rc.tcl \
+	    flow/route.mk flow/scripts/set_rc.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/5_route.odb $(ECO_SHORT_RESULTS)/5_route.sdc \
 	  -- "$(ECO_SHORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 eco-short-final: eco-short-route
 	$(FLOW_STAGE) final $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/5_route.odb $(ECO_SHORT_RESULTS)/5_route.sdc flow/config.mk \
-	    flow/final.mk eco/short/short.mk flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
+	    flow/final.mk flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/6_final.odb $(ECO_SHORT_RESULTS)/6_final.gds \
 	  -- "$(ECO_SHORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 
+# The short floorplan held to the floorplan and scan targets (in CI). The
+# utilization target, 55%, is that of the frozen scan netlist at floorplan
+# (the full-size 2_floorplan.odb) over the short core; timing-driven global
+# placement has since resized some of its cells.
+ECO_SHORT_UTILIZATION = UTILIZATION_TARGET=55 FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+  CORE_ODB=$(ECO_SHORT_RESULTS)/2_floorplan.odb
+.PHONY: eco-short-floorplan-check
+eco-short-floorplan-check: eco-short-floorplan
+	$(ECO_SHORT_UTILIZATION) PLACED_ODB=$(ECO_SHORT_RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
+	  $(FLOW_CHECK_FLOORPLAN)
+
+# With the full-size core in place of the short one, the same check must fail
+.PHONY: eco-short-floorplan-check-test
+eco-short-floorplan-check-test: eco-short-floorplan
+	! UTILIZATION_TARGET=55 FLOORPLAN_ODB=$(FLOW_RESULTS)/2_floorplan.odb CORE_ODB=$(FLOW_RESULTS)/2_floorplan.odb \
+	  PLACED_ODB=$(ECO_SHORT_RESULTS)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
+	  $(FLOW_CHECK_FLOORPLAN) > $(ECO_SHORT_WORK)/floorplan_check_bad.log
+	grep "^FAIL utilization:" $(ECO_SHORT_WORK)/floorplan_check_bad.log
+
 # Sign-off of the short outline: the project's own checks on its final
-# database (utilization at 55%, the scan shift along the full-size layout's
-# chains, reset, clock report), then every check of the command with the
+# database (utilization as above, the scan shift along the full-size layout's
+# chain list, reset, clock report), then every check of the command with the
 # short outline's configuration
 .PHONY: signoff-short
 signoff-short: eco-short-final flow-final
 	status=0; \
-	UTILIZATION_TARGET=55 $(MAKE) --no-print-directory -k -o flow-global-place -o flow-cts $(OWN_CHECKS) \
-	  FLOW_WORK=$(ECO_SHORT_WORK) FLOW_CLOCK_STAGE=6_final \
-	  FLOORPLAN_CHECK_ODB=$(ECO_SHORT_RESULTS)/6_final.odb GATE_RESULTS=$(ECO_SHORT_RESULTS) \
+	$(ECO_SHORT_UTILIZATION) PLACED_ODB=$(ECO_SHORT_RESULTS)/6_final.odb FLOW_CONFIG=flow/config.mk \
+	  $(FLOW_CHECK_FLOORPLAN) || status=1; \
+	$(MAKE) --no-print-directory -k -o flow-global-place -o flow-cts scan-shift reset-x flow-clock-report \
+	  FLOW_WORK=$(ECO_SHORT_WORK) FLOW_CLOCK_STAGE=6_final GATE_RESULTS=$(ECO_SHORT_RESULTS) \
 	  GATE_ODB=$(ECO_SHORT_RESULTS)/6_final.odb GATE_CHAINS=$(FLOW_RESULTS)/scan_chains.json \
 	  GATE_WORK=build/gate-short || status=1; \
 	signoff run signoff/dpac_short.toml -j 8 --record --out $(SIGNOFF_OUT)/dpac-short || status=1; \
