@@ -80,5 +80,31 @@ Scan
 
 There are sixteen scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted
 at 200 MHz with ``scan_en`` high. The kit's scan flip-flop has only an inverted
-output, so a chain can invert its data. The hand-off notes of each outline give
-each chain's length and polarity.
+output, so every hop inverts the data, and the ``scan_out`` gate and buffer do
+not: a chain with an odd number of registers inverts it. The hand-off's
+``dpac_scan_chains.json`` lists each chain's registers from ``scan_in`` to
+``scan_out``; the short outline keeps the full-size layout's chains.
+
+Hand-off views
+--------------
+
+``make flow-handoff`` (full outline) and ``make eco-short-handoff`` (short
+outline) write the views into ``build/handoff`` and ``build/handoff-short``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``dpac.gds``, ``dpac.lef``
+     - the layout, and its abstract with pins and obstructions
+   * - ``dpac.v``, ``dpac.spef``
+     - the final netlist and its extracted parasitics (the flow's extraction)
+   * - ``dpac_slow.lib``, ``dpac_fast.lib``
+     - Liberty timing models in the functional mode at SS and FF, each written
+       in an OpenROAD session with only that corner's libraries loaded, from the
+       functional SDC without the port drivers and loads, with propagated clocks
+   * - ``dpac_common.sdc``, ``dpac_func.sdc``, ``dpac_shift.sdc``
+     - the block's constraints by mode
+   * - ``dpac_scan_chains.json``
+     - the scan chains, register by register

@@ -51,6 +51,7 @@ flow-clock-report: flow-cts
 # model a corner. Each corner's model is written in a session of its own, since
 # with both corners loaded the fast model takes the slow clock-to-output delays.
 FLOW_HANDOFF = build/handoff
+HANDOFF_CHAINS = $(FLOW_RESULTS)/scan_chains.json
 .PHONY: flow-handoff
 flow-handoff: flow-final
 	rm -rf $(FLOW_HANDOFF)
@@ -62,5 +63,6 @@ flow-handoff: flow-final
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/dpac.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/dpac.spef
+	cp $(HANDOFF_CHAINS) $(FLOW_HANDOFF)/dpac_scan_chains.json
 	cp constraints/dpac_common.sdc constraints/dpac_func.sdc constraints/dpac_shift.sdc $(FLOW_HANDOFF)
 	ls -l $(FLOW_HANDOFF)

@@ -104,3 +104,10 @@ signoff-short: eco-short-final flow-final
 	  GATE_WORK=build/gate-short || status=1; \
 	signoff run signoff/dpac_short.toml -j 8 --record --out $(SIGNOFF_OUT)/dpac-short || status=1; \
 	exit $$status
+
+# Hand-off views of the short outline in build/handoff-short, with the chain
+# list of the full-size layout, which the short outline keeps
+.PHONY: eco-short-handoff
+eco-short-handoff: eco-short-final
+	$(MAKE) --no-print-directory -o flow-final flow-handoff FLOW_WORK=$(ECO_SHORT_WORK) \
+	  FLOW_HANDOFF=build/handoff-short HANDOFF_CHAINS=$(FLOW_RESULTS)/scan_chains.json
