@@ -36,8 +36,7 @@ flow-route: flow-global-route
 flow-final: flow-route
 	$(FLOW_STAGE) final $(FLOW_STAMPS) \
 	  --inputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/final.mk \
-	    flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl flow/scripts/route_eco.tcl \
-	    flow/scripts/route_layers.tcl \
+	    flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"

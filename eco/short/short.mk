@@ -66,8 +66,7 @@ eco-short-route: eco-short-global-route
 eco-short-final: eco-short-route
 	$(FLOW_STAGE) final $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/5_route.odb $(ECO_SHORT_RESULTS)/5_route.sdc flow/config.mk \
-	    flow/final.mk flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl flow/scripts/route_eco.tcl \
-	    flow/scripts/route_layers.tcl \
+	    flow/final.mk flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/6_final.odb $(ECO_SHORT_RESULTS)/6_final.gds \
 	  -- "$(ECO_SHORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 
