@@ -41,7 +41,8 @@ was worked into the specification in the same way.
      - high
      - M7 straps join M6 and M8, with via cut pitches that meet the spacing rules.
      - ``check_power_grid`` in the CI flow run; sign-off grid and ir with 3 and
-       1.5 mW macros.
+       1.5 mW macros (runs ``release-full`` and ``release-short``: grid passes,
+       drop 1.57% and 1.55%).
    * - R4
      - After reset the mask memories hold random words, so a tile with no mask
        loaded has no defined output.
@@ -57,7 +58,9 @@ was worked into the specification in the same way.
      - Reset is part of every unit gate's enable; token and valid registers are on
        the free clock.
      - The bench checks ``out_valid`` low from reset to the first phase in every
-       run, also in gate-level runs from random starts.
+       run, also in gate-level runs from random starts (sign-off gatesim on the
+       synthesized and final netlists from three random starts and all ones,
+       runs ``release-full`` and ``release-short``).
    * - R6
      - With the reset pipelined, a tile start in the first cycle after reset reaches
        framing still in reset, and its samples then arrive outside any tile.
@@ -81,20 +84,24 @@ was worked into the specification in the same way.
      - medium
      - Advance of at least 60 ps at the fast corner.
      - Hold report at FF on every macro input after the clock tree; sign-off hold in
-       both modes.
+       both modes (runs ``release-full`` and ``release-short``: 1,307 timed
+       macro inputs, none below zero).
    * - R9
      - An outline sized before the word width is chosen starts away from 50%
        utilization.
      - medium
      - Both outlines are sized at RTL freeze from the frozen scan netlist.
-     - Floorplan check of utilization against 50%.
+     - Floorplan check of utilization against 50%, and of the short outline
+       against 55% (in CI; runs ``release-full``: 49.8%, ``release-short``:
+       55.05%).
    * - R10
      - With ``scan_en`` held at 1 no edge passes the clock gates, so shift-mode hold
        is never repaired in the flow.
      - medium
      - The flow repairs with an SDC that leaves ``scan_en`` free; the mode SDCs are
        for sign-off.
-     - Sign-off hold in mode ``shift`` at the fast corner.
+     - Sign-off hold in mode ``shift`` at the fast corner (runs ``release-full``
+       and ``release-short``).
    * - S1
      - Packets had no start marker. A reset while the engine sends a mask packet, or
        a packet that starts in a tile's last cycle, makes a payload word the next

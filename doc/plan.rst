@@ -365,7 +365,9 @@ beside its pin and legalized there.
 Short outline. The short outline is an ECO on the full-size design's database,
 so that the frozen RTL and flow scripts stay as they are (``make eco-short-final``,
 scripts in ``eco/short``). It starts from the full-size globally placed database,
-which holds the frozen scan netlist with its stitched chains and port buffers. The
+which holds the frozen scan netlist with its stitched chains and port buffers;
+both outlines are built from that one database, and later steps change only
+buffers and sizes. The
 die and core lose the north strip; the signal pins stay fixed at their
 coordinates; the taps, rows and power grid are made again, and the macros are
 placed again by the full-size macro placement script on the shorter core. The rest

@@ -57,6 +57,22 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 2 router, 0 deck
      - 9,362
+   * - ``release-full``
+     - ``make signoff`` from a clean clone, full outline (OPEN: slew)
+     - +38.5
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,361
+   * - ``release-short``
+     - ``make signoff-short``, short outline (PASS)
+     - +47.0
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,385
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 
@@ -67,4 +83,8 @@ before the clock tree it is timed with ideal clocks.
      - 
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
-(``make flow-place-image``) from the database of run ``place-ports``.
+(``make flow-place-image``) from the database of run ``place-ports``, and
+``final.png`` by the same script from the final database of run
+``release-full``. From ``release-full`` on, the slack figures are sign-off's
+(setup at SS in mode ``func``, hold at FF); ``runs/signoff.csv`` holds the
+recorded figures of the last sign-off run of each configuration.
