@@ -16,17 +16,13 @@ flow-cts: $(FLOW_FRONT)
 	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-4_1_cts do-4_cts"
 
-# Global route with repair and antenna repair. Its repair of the slew limit
-# keeps a margin of 10%: on the first routed run from a clean clone, detailed
-# routing added enough wire resistance to put 17 scan-enable pins of one net at
-# up to 325 ps against the 320 ps that global route's estimate had met.
-FLOW_GRT_SLEW_MARGIN = 10
+# Global route with repair and antenna repair
 flow-global-route: flow-cts
 	$(FLOW_STAGE) global-route $(FLOW_STAMPS) \
 	  --inputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/cts.mk flow/route.mk \
 	    flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl \
 	  --outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
-	  -- "SLEW_MARGIN=$(FLOW_GRT_SLEW_MARGIN) $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt"
+	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt"
 
 # Detailed route, antenna repair and filler cells
 flow-route: flow-global-route

@@ -115,3 +115,15 @@ bench run on the synthesized and the final netlist from three random starts and
 from all ones; rtl proved all 8,145 registers' next states equal to the RTL. The
 memories' views are typical only, so the paths through them, their power and
 the drop are estimates.
+
+Third run, with global route repairing slew at a 10% margin (commit 988dfc6,
+global route onwards rebuilt, then ``make signoff``). Global route's repair found
+2 nets over the tighter limit and added 3 buffers, but not on the scan-enable
+net: after detailed routing its far pins stood at up to 329.3 ps (18 pins over
+320 ps in the flow's final report), and the flow's setup WNS at SS fell from
+30.3 to 21.2 ps. Global route's estimate for that net lies more than 10% under
+the extracted slew, so a margin does not reach it. The change was reverted, and
+the records and ``runs/signoff.csv`` stay those of the second run. Next: give
+the scan-enable tree's nets a routing rule on the upper layers or a bound on
+their length before routing, or a routed-database ECO that reroutes only the
+changed nets.
