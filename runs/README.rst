@@ -65,6 +65,14 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 router, 0 deck
      - 9,361
+   * - ``release-full``, third run
+     - GDS with a 10% slew margin at global route (taken back)
+     - +21.2 (flow)
+     - 0
+     - +2.7 (flow, SS)
+     - 0
+     - 0 router; 18 slew pins
+     - 
    * - ``release-short``
      - ``make signoff-short``, short outline (PASS)
      - +47.0
