@@ -2,7 +2,7 @@
 # the same frozen netlist in the outline without the north strip (make
 # eco-short-final). Macros, cells and the clock tree are placed anew; the logic,
 # the ports and the pin shapes stay those of the full-size layout.
-include = "signoff/dpac.limits.toml"
+include = "signoff/dpac-short.limits.toml"
 name = "dpac-short"
 design = "design.json"
 patience = 4
