@@ -30,7 +30,7 @@ FLOW_CORE_SIZE = $(FLOW_WORK)/core_size.txt
 flow-synth:
 	$(FLOW_STAGE) synth $(FLOW_STAMPS) \
 	  --inputs $(FLOW_DESIGN_JSON) $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/synth.mk \
-	    flow/design_files.py flow/scripts/scan_swap.tcl \
+	    flow/design_files.py flow/scripts/scan_swap.tcl flow/scripts/synth_registers.tcl \
 	  --outputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth"
 
@@ -52,7 +52,7 @@ flow-global-place: flow-floorplan
 	$(FLOW_STAGE) global-place $(FLOW_STAMPS) \
 	  --inputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/place.mk \
 	    flow/scripts/set_rc.tcl flow/scripts/global_place_post.tcl flow/scripts/port_registers.tcl \
-	    flow/scripts/scan_stitch.tcl \
+	    flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl \
 	  --outputs $(FLOW_RESULTS)/3_3_place_gp.odb \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"

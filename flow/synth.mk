@@ -8,3 +8,6 @@ export ADDER_MAP_FILE =
 
 # Scan flop swap on the synthesized netlist
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# Register arrays to flip-flops word by word, ahead of Yosys's memory passes
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_registers.tcl

@@ -3,7 +3,8 @@
 # chains and port registers it keeps, and makes the floorplan, placement, clock
 # tree, routing and GDS again in build/eco-short with the frozen flow's scripts.
 # Only the hook after global placement differs: port registers go beside their
-# pins again, and the chains are not stitched anew.
+# pins again and the scan-enable tree is made for the new places, but the chains
+# are not stitched anew.
 
 ECO_SHORT_STRIP = 11.880
 ECO_SHORT_WORK = build/eco-short
@@ -12,7 +13,7 @@ ECO_SHORT_STAMPS = $(ECO_SHORT_WORK)/stamps
 ECO_SHORT_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) \
 	WORK_HOME=$(CURDIR)/$(ECO_SHORT_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/scripts/port_registers.tcl
+	POST_GLOBAL_PLACE_TCL=$(CURDIR)/eco/short/global_place_post.tcl
 
 .PHONY: eco-short-floorplan eco-short-global-place eco-short-place eco-short-cts \
   eco-short-global-route eco-short-route eco-short-final
@@ -31,6 +32,7 @@ eco-short-global-place: eco-short-floorplan
 	$(FLOW_STAGE) global-place $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/2_floorplan.odb $(ECO_SHORT_RESULTS)/2_floorplan.sdc flow/config.mk \
 	    flow/place.mk flow/scripts/set_rc.tcl flow/scripts/port_registers.tcl \
+	    eco/short/global_place_post.tcl flow/scripts/scan_enable_tree.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/3_3_place_gp.odb \
 	  -- "$(ECO_SHORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
 

@@ -243,6 +243,51 @@ foreach scene $scenes {
     TNS [ps [sta::total_negative_slack -corner $scene -max]] ps, hold WNS [ps [sta::worst_slack -corner $scene -min]] ps"
 }
 
+# Scan-enable tree: depth, loads of its leaves and worst slew at its loads
+set enable_nets {}
+set depth 0
+set leaf_loads {}
+foreach net [$block getNets] {
+  if {[regexp {^scan_enable_([0-9]+)_[0-9]+$} [$net getName] -> level]} {
+    lappend enable_nets $net
+    set depth [expr {max($depth, $level)}]
+    if {$level == 1} {
+      lappend leaf_loads [expr {[llength [$net getITerms]] - 1}]
+    }
+  }
+}
+if {[llength $leaf_loads] == 0} {
+  report_line $report "FAIL no scan-enable tree (nets scan_enable_1_*)"
+  incr failures
+} else {
+  report_line $report ""
+  report_line $report "Scan-enable tree: $depth levels, [llength $leaf_loads] leaves of\
+    [tcl::mathfunc::min {*}$leaf_loads] to [tcl::mathfunc::max {*}$leaf_loads] loads"
+  foreach scene $scenes {
+    set worst 0.0
+    set worst_pin {}
+    foreach net $enable_nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [sta::db_pin_to_sta_pin $iterm]
+        sta::redirect_string_begin
+        report_slews -scenes $scene $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+          utl::error FLW 993 "Unparsed slew report: $text"
+        }
+        if {max($rise, $fall) > $worst} {
+          set worst [expr {max($rise, $fall)}]
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    report_line $report "  worst slew at a load at $scene: [ps $worst] ps ($worst_pin)"
+  }
+}
+
 report_line $report ""
 if {$failures > 0} {
   report_line $report "clock report: $failures failures"
