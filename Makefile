@@ -27,7 +27,7 @@ cases:
 
 # Lock, design, bench, coverage and mutants
 function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
@@ -48,7 +48,9 @@ signoff: flow-final
 	$(SIGNOFF) -j 8 --record --out $(SIGNOFF_OUT)/dpac || status=1; \
 	exit $$status
 
-# Continuous integration: the RTL checks and the layout checks side by side
+# Continuous integration: the RTL checks and the layout checks side by side.
+# The globally placed database is made once, then every layout check that
+# reads it runs at the same time as the others.
 CI_FUNCTION = model-test transpose-check function
 CI_LAYOUT = flow-ci flow-ci-test early floorplan-check floorplan-check-test \
   eco-short-floorplan-check eco-short-floorplan-check-test \
@@ -60,4 +62,5 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory -j1 $(CI_FUNCTION)
 ci-layout:
-	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)
+	$(MAKE) --no-print-directory flow-global-place
+	$(MAKE) --no-print-directory -j4 -O $(CI_LAYOUT)
