@@ -53,7 +53,7 @@ $(GATE_WORK)/scan_shift.vvp: tb/gate/scan_shift_tb.sv $(GATE_ORDER) $(GATE_MODEL
 	$(GATE_IVERILOG) -s scan_shift_tb -o $@ tb/gate/scan_shift_tb.sv $(GATE_MODELS) $(GATE_NETLIST)
 
 scan-shift: $(GATE_WORK)/scan_shift.vvp $(GATE_LENGTHS)
-	$(GATE_VVP) $< +lengths=$(GATE_LENGTHS) > $(GATE_WORK)/scan_shift.log; \
+	$(GATE_VVP) $< +lengths=$(GATE_LENGTHS) +memory_checks_off > $(GATE_WORK)/scan_shift.log; \
 	  status=$$?; cat $(GATE_WORK)/scan_shift.log; test $$status -eq 0
 	grep -q "^scan shift: PASS" $(GATE_WORK)/scan_shift.log
 
@@ -67,7 +67,7 @@ $(GATE_TESTS)/scan_broken.vvp: tb/gate/scan_shift_tb.sv $(GATE_ORDER) $(GATE_MOD
 	$(GATE_IVERILOG) -s scan_shift_tb -o $@ tb/gate/scan_shift_tb.sv $(GATE_MODELS) $(GATE_TESTS)/scan_broken.v
 
 scan-shift-test: $(GATE_TESTS)/scan_broken.vvp $(GATE_LENGTHS)
-	! $(GATE_VVP) $< +lengths=$(GATE_LENGTHS) > $(GATE_TESTS)/scan_broken.log
+	! $(GATE_VVP) $< +lengths=$(GATE_LENGTHS) +memory_checks_off > $(GATE_TESTS)/scan_broken.log
 	grep "FAIL\|follows\|order" $(GATE_TESTS)/scan_broken.log
 	grep -q "^scan shift: FAIL" $(GATE_TESTS)/scan_broken.log
 	grep -q "^chain 3: scan_out\[3\] follows scan_in\[9\]" $(GATE_TESTS)/scan_broken.log
