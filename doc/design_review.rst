@@ -26,7 +26,9 @@ was worked into the specification in the same way.
        section Transposes).
      - ``model/check_transpose.py`` sweeps every gap from 0 to 962 cycles, and fails
        on the row and column packings; the wrapper assertion runs in every bench
-       run; bench run ``packet_gaps`` sends packets in gaps of 0, 1, 62, 450 and 962.
+       run, and the macro's simulation model flags the same case in every
+       functional simulation, mutant and gate-level runs included; bench run
+       ``packet_gaps`` sends packets in gaps of 0, 1, 62, 450 and 962.
    * - R2
      - Inferred clock gates have their test pin tied low, so in shift mode a gated
        bank shifts only while its functional enable happens to be high.

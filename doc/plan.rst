@@ -268,8 +268,12 @@ With this packing no word is read and written in the same cycle, for any gap fro
 0 to 962 cycles between tiles; beyond 962 cycles the tiles do not overlap. Row
 neighbours in one word would collide in every tile: in phase 0, cycle 993 reads
 (31, 0) and writes (31, 1). The model checks every gap, and the memory wrapper
-asserts in every simulation that no word is read and written in one cycle,
-because the macro's behaviour in that case is undefined.
+asserts in the bench's RTL runs that no word is read and written in one cycle,
+because the macro's behaviour in that case is undefined. The macro's simulation
+model flags the same case in every functional simulation, so also in mutant and
+gate-level runs, which leave the wrapper's assertion out. Since a tile reads each
+location once, after writing it, the model also flags a word that is read more
+often than it has been written since the simulation started.
 
 Masks
 -----
@@ -280,6 +284,12 @@ The band-limit stage reads word w in the cycle in which stream position 8 w is a
 its input, that is 1,053 + 8 w cycles after the tile start, and it samples the
 tile's mask_loaded bit in the cycle of position 0. A mask packet writes word w
 after its payload word 4 w + 3 has passed the ingress.
+
+Since tiles start at least 1,024 cycles apart, a mask memory is read at most
+once in eight cycles, and a read of word w > 0 comes exactly eight cycles after
+a read of word w - 1 of the same memory. Whether a tile that takes unity reads
+its words is free, because it uses none of them, so a word that was never written
+may be read. The macro's simulation model flags any read outside this schedule.
 
 Clock, reset and modes
 ----------------------

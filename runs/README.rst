@@ -89,6 +89,14 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 
      - 
+   * - ``bench-mutants``
+     - RTL bench and mutants with the memory model checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and
