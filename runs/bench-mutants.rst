@@ -129,11 +129,12 @@ all-ones starts. They cannot be seen at the ports or at the memory pins. The
 clock-gate enables and the per-unit capture of the configuration are rules of
 the plan that no test checks.
 
-Not run
--------
+Coverage and what was not run
+-----------------------------
 
-Coverage was not run again, because the models are not counted and the RTL and
-the cases are unchanged. Gatesim, the gate-level scan shift and the four-state
+Coverage at commit f2a48f0 (``--only lock,design,bench,coverage``, out folder
+``build/signoff-coverage``) is unchanged at 654 of 657 lines (99.5%) and 411 of
+415 branches (99.0%). Gatesim, the gate-level scan shift and the four-state
 reset simulations were not run, since this worktree has no synthesized netlist or
 placed database, so the scan shift target with ``+memory_checks_off`` has not run
 on the netlist either. The models were compiled with Icarus on a small stimulus,
