@@ -38,12 +38,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement of the full-size layout"
-
-# Synthesis maps each 8- and 16-word delay line of the FFT butterflies as a
-# memory and packs its words into two wide words, so the registers' names no
-# longer carry the RTL's word index and cannot be paired by name. The final
-# netlist is proved equal to the synthesized one (equiv); against the RTL these
-# registers and what they feed rest on random runs.
-[[retimed]]
-registers = ["*.u_span_16.delay_*", "*.u_span_8.delay_*"]
-reason = "synthesis packs the delay lines' words into wide memory words, which renames their registers"
