@@ -315,6 +315,23 @@ are stitched after global placement, and their ports already stand in the RTL wi
 ``scan_out`` through an AND with ``scan_en``, which keeps ``scan_out`` low outside
 shift as in the RTL.
 
+``scan_en`` reaches about 7,970 loads (the scan flip-flops' ``SE`` pins, the clock
+gates' test enables and the ``scan_out`` gates). Its buffer tree is built after the
+chains are stitched, by location: the loads are halved along the longer side of
+their box until each leaf holds at most 32 loads within 50 um of half perimeter,
+each leaf gets a ``BUFx4f`` at its centre, and each buffer above drives at most
+eight of the level below. At the full size that gives 258 leaves in three levels
+below the port buffer. The tree replaces the one that timing-driven global
+placement had made from its parasitic estimate, whose longest leaf (74 loads)
+missed the 320 ps slew limit after routing.
+
+``scan_en`` is static in both sign-off modes and changes only between a shift and
+a capture, with several slow clock periods around it. The flow's SDC, which
+leaves ``scan_en`` free, therefore gives its paths three cycles of the functional
+clock (2,727 ps). That is tighter than the 3,000 ps that a 5 ns shift cycle leaves
+after the port's 40% input delay, and it keeps repair off these paths at 909 ps.
+The sign-off SDCs hold ``scan_en`` by case analysis and need no such exception.
+
 Memory clocking. The macros have only a typical timing view with 50 ps of hold on
 their inputs at every corner. We clock them ahead of the register tree, with an
 advance of at least 60 ps at the fast corner (about 100 ps at the slow corner),
@@ -383,7 +400,8 @@ coordinates; the taps, rows and power grid are made again, and the macros are
 placed again by the full-size macro placement script on the shorter core. The rest
 of the flow then runs as for the full size, except that the chains are not
 stitched again: port registers go beside their pins once more, and repair, the
-clock tree, routing and GDS are new. Its sign-off configuration,
+clock tree, routing and GDS are new. The scan-enable tree is built again for the
+new places. Its sign-off configuration,
 ``signoff/dpac_short.toml``, has the same limits and a frozen table that holds the
 ports, the logic (up to sizes and buffers) and the pin shapes to those of the
 full-size layout. The scan shift simulation of the short outline follows the chain
@@ -408,3 +426,9 @@ of 0, 1, 62, 450 and 962 cycles, each configuration change, a mask packet at the
 earliest legal cycle, a tile after reset with no mask loaded, a reset in
 mid-traffic and inside a mask packet, a tile start and a packet word in the last
 cycle of reset and in the first cycles after it, and every protocol error.
+
+Sign-off compares the final netlist with the RTL register by register. Synthesis
+maps the register arrays (the FFT delay lines and the encode pipeline) to
+flip-flops one word at a time before its memory passes, because Yosys would
+otherwise merge a delay line's words into two wide words and its registers would
+lose the word index of their RTL names. Every register is then proved by name.
