@@ -38,14 +38,16 @@ early: flow-global-place
 
 # Whole sign-off: the flow to GDS, the project's own checks, then every check
 # of the sign-off command. Both parts run before the verdict, and the command
-# writes its figures to runs/signoff.csv.
+# writes its figures to runs/signoff.csv. SIGNOFF_FLAGS=--release applies the
+# release bars in the same run.
+SIGNOFF_FLAGS =
 OWN_CHECKS = floorplan-check scan-shift reset-x flow-clock-report
 signoff: flow-final
 	status=0; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) FLOW_CLOCK_STAGE=6_final \
 	  FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb GATE_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  GATE_WORK=build/gate-final || status=1; \
-	$(SIGNOFF) -j 8 --record --out $(SIGNOFF_OUT)/dpac || status=1; \
+	$(SIGNOFF) -j 8 --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpac || status=1; \
 	exit $$status
 
 # Continuous integration: the RTL checks and the layout checks side by side.
