@@ -3,11 +3,11 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Signal resistance with the vias in it. On the routed design, signal nets
-# topped at M2 to M5 extract at 58 ohm per um of routed wire: about 31 ohm/um
-# of wire plus 17.2 ohm a via at 1.6 to 1.75 vias per um. The placement
-# estimate has no vias, and at the platform's 32 ohm/um it read the wire
-# delay at 0.57 of the extracted value (median) and the scan-enable net's
-# worst slew at 206 ps for 329 ps.
+# of 5 um and more topped at M2 to M5 extract at a median 58 ohm per um of
+# routed wire, which fits as 27 ohm/um of wire and 18 ohm a via at 1.7 vias
+# per um. The placement estimate has no vias, and at the platform's 32 ohm/um
+# it read the wire delay at 0.57 of the extracted value (median) and the
+# scan-enable net's worst slew at 206 ps for 329 ps.
 set_wire_rc -signal -resistance 5.8e-2 -capacitance 1.73323E-01
 
 # Global route's estimate has fewer vias than the route, whose scan-enable
