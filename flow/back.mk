@@ -47,6 +47,16 @@ flow-clock-report: flow-cts
 	CLOCK_REPORT_STAGE=$(FLOW_CLOCK_STAGE) $(FLOW_RUN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(FLOW_CLOCK_STAGE)
 
+# Estimated against extracted parasitics on the routed design of FLOW_WORK:
+# delay and slew at each load pin of a net sample, under placement, tree
+# and global-route estimates, with the parasitics of LAYER_PARASITICS_FILE
+RC_CORRELATION_NAME = rc_correlation
+.PHONY: flow-rc-correlation
+flow-rc-correlation:
+	RC_CORRELATION_NAME=$(RC_CORRELATION_NAME) $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  NUM_CORES=4 CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_correlation.tcl \
+	  RUN_LOG_NAME_STEM=$(RC_CORRELATION_NAME)
+
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC by mode, and a Liberty
 # model a corner. Each corner's model is written in a session of its own, since
 # with both corners loaded the fast model takes the slow clock-to-output delays.
