@@ -89,6 +89,14 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 
      - 
+   * - ``rc-correlation``
+     - parasitic estimates against extraction on the third full-size routed run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and

@@ -152,7 +152,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # of them (GRT-0014) and the estimate reads the flow's own global route from
 # the guides kept in the database
 source [file join $script_dir route_layers.tcl]
-global_route -congestion_iterations 30
+global_route -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 measure global_route
 
