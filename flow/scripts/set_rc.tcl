@@ -1,4 +1,4 @@
-# Layer parasitics: the platform's, plus M8 and M9
+# Layer parasitics: the platform's, corrected against extraction, plus M8 and M9
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
