@@ -97,6 +97,14 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 
      - 
+   * - ``scan-enable-tree``
+     - global route, scan-enable tree and flow SDC exception (trial)
+     - +1.4 (flow)
+     - 0
+     - +19.3 (flow, SS, after the tree)
+     - 0
+     - 
+     - 
    * - ``rc-correlation``
      - parasitic estimates against extraction on the third full-size routed run
      - 

@@ -267,11 +267,7 @@ if {[llength $leaf_loads] == 0} {
     set worst 0.0
     set worst_pin {}
     foreach net $enable_nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set pin [sta::db_pin_to_sta_pin $iterm]
+      foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
         sta::redirect_string_begin
         report_slews -scenes $scene $pin
         set text [sta::redirect_string_end]
