@@ -104,7 +104,7 @@ before the clock tree it is timed with ideal clocks.
      - +19.3 (flow, SS, after the tree)
      - 0
      - 
-     - 
+     - 9,529
    * - ``rc-correlation``
      - parasitic estimates against extraction on the third full-size routed run
      - 
