@@ -51,8 +51,9 @@ signoff: flow-final
 	exit $$status
 
 # Continuous integration: the RTL checks and the layout checks side by side.
-# The globally placed database is made once, then every layout check that
-# reads it runs at the same time as the others.
+# The globally placed database is made once, with the flow's stages one at a
+# time, then every layout check that reads it runs at the same time as the
+# others.
 CI_FUNCTION = model-test transpose-check function
 CI_LAYOUT = flow-ci flow-ci-test early floorplan-check floorplan-check-test \
   eco-short-floorplan-check eco-short-floorplan-check-test \
@@ -64,5 +65,5 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory -j1 $(CI_FUNCTION)
 ci-layout:
-	$(MAKE) --no-print-directory flow-global-place
+	$(MAKE) --no-print-directory -j1 flow-global-place
 	$(MAKE) --no-print-directory -j4 -O $(CI_LAYOUT)
