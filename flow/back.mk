@@ -50,19 +50,24 @@ flow-clock-report: flow-cts
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC by mode, and a Liberty
 # model a corner. Each corner's model is written in a session of its own, since
 # with both corners loaded the fast model takes the slow clock-to-output delays.
+# The SDC of each mode is written with both corners loaded, so that its
+# reference register lies near the mean clock arrival at both.
 FLOW_HANDOFF = build/handoff
 HANDOFF_CHAINS = $(FLOW_RESULTS)/scan_chains.json
+HANDOFF_RUN = HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=2
 .PHONY: flow-handoff
 flow-handoff: flow-final
 	rm -rf $(FLOW_HANDOFF)
 	mkdir -p $(FLOW_HANDOFF)
 	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) \
-	    $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=2 CORNERS=$$corner run \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) CORNERS=$$corner run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode $(HANDOFF_RUN) CORNERS='slow fast' run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/dpac.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/dpac.spef
 	cp $(HANDOFF_CHAINS) $(FLOW_HANDOFF)/dpac_scan_chains.json
-	cp constraints/dpac_common.sdc constraints/dpac_func.sdc constraints/dpac_shift.sdc $(FLOW_HANDOFF)
 	ls -l $(FLOW_HANDOFF)
