@@ -71,3 +71,39 @@ flow-handoff: flow-final
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/dpac.spef
 	cp $(HANDOFF_CHAINS) $(FLOW_HANDOFF)/dpac_scan_chains.json
 	ls -l $(FLOW_HANDOFF)
+
+# The views of both outlines read back in OpenSTA and KLayout, after
+# flow-handoff and eco-short-handoff. The Python must have KLayout's module.
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_CHECK = $(HANDOFF_PYTHON) scripts/check_handoff.py --scratch build/handoff-check
+.PHONY: handoff-check handoff-check-test handoff-compare
+handoff-check:
+	$(HANDOFF_CHECK) check build/handoff build/handoff-short
+
+# The same check must fail on an SDC that names a port the block does not
+# have, on a short-outline LEF with one west pin moved 0.96 um north, and on a
+# folder without its fast model
+HANDOFF_BAD = build/handoff-check/bad
+handoff-check-test:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/full $(HANDOFF_BAD)/short $(HANDOFF_BAD)/missing
+	for outline in full short missing; do \
+	  source=build/handoff$$([ $$outline = short ] && echo -short); \
+	  for view in $$(ls $$source); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_BAD)/$$outline/$$view; done; \
+	done
+	rm $(HANDOFF_BAD)/full/dpac_func.sdc $(HANDOFF_BAD)/short/dpac.lef $(HANDOFF_BAD)/missing/dpac_fast.lib
+	cp build/handoff/dpac_func.sdc $(HANDOFF_BAD)/full/dpac_func.sdc
+	echo "set_input_delay 10 -clock [get_clocks {clk}] [get_ports {in_ready}]" >> $(HANDOFF_BAD)/full/dpac_func.sdc
+	awk '/^  PIN in_valid$$/ {pin = 1} pin && /^ *RECT / {$$3 += 0.96; $$5 += 0.96; pin = 0} {print}' \
+	  build/handoff-short/dpac.lef > $(HANDOFF_BAD)/short/dpac.lef
+	! cmp -s build/handoff-short/dpac.lef $(HANDOFF_BAD)/short/dpac.lef
+	! $(HANDOFF_CHECK) check $(HANDOFF_BAD)/full $(HANDOFF_BAD)/short > $(HANDOFF_BAD)/check.log
+	grep "^FAIL names: full func .*in_ready" $(HANDOFF_BAD)/check.log
+	grep "^FAIL pins: moved .*in_valid" $(HANDOFF_BAD)/check.log
+	! $(HANDOFF_CHECK) check $(HANDOFF_BAD)/missing build/handoff-short > $(HANDOFF_BAD)/missing.log
+	grep "^FAIL views: full: .*dpac_fast.lib" $(HANDOFF_BAD)/missing.log
+	echo "the hand-off check failed on every bad input as it must"
+
+# Each Liberty model against the block timed flat at its corner
+handoff-compare:
+	set -o pipefail; $(HANDOFF_CHECK) compare --label full build/handoff | tee build/handoff/compare.txt
+	set -o pipefail; $(HANDOFF_CHECK) compare --label short build/handoff-short | tee build/handoff-short/compare.txt
