@@ -81,6 +81,14 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 router, 0 deck
      - 9,385
+   * - ``handoff``
+     - hand-off views of both outlines, read back in OpenSTA and KLayout
+     - +35.5; +47.0 (short)
+     - 0
+     - +6.2; +4.3 (short, FF)
+     - 
+     - 
+     - 
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 
@@ -95,4 +103,6 @@ The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py
 ``final.png`` by the same script from the final database of run
 ``release-full``. From ``release-full`` on, the slack figures are sign-off's
 (setup at SS in mode ``func``, hold at FF); ``runs/signoff.csv`` holds the
-recorded figures of the last sign-off run of each configuration.
+recorded figures of the last sign-off run of each configuration. Run ``handoff``
+reads the hand-off SDCs with the final netlists and SPEF of the third full-size
+run and of ``release-short`` in OpenSTA.
