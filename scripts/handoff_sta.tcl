@@ -1,20 +1,11 @@
-# OpenSTA sessions on the hand-off views, run by scripts/check_handoff.py
-#
-# sta -no_splash -exit scripts/handoff_sta.tcl, with
-#   HANDOFF_TASK       liberty, constraints, flat or model
-#   HANDOFF_DIR        the hand-off folder
-#   HANDOFF_CORNER     slow or fast (all tasks but liberty)
-#   HANDOFF_MODE       func or shift (constraints)
-#   HANDOFF_REGISTERS  file of scan register names, one a line (constraints)
-#   HANDOFF_WRAPPER    top netlist around the Liberty model (model)
-#   HANDOFF_DRIVERS    0 to leave out the port drivers (flat and model)
-#
-# Lines that start with PHASE, PORT, FIGURE, CHAIN or ANNOTATION are read by
-# the driver. The kit's own Liberty warnings come before the first PHASE.
+# OpenSTA sessions on the hand-off views, for scripts/check_handoff.py
 
 set task $::env(HANDOFF_TASK)
 set folder $::env(HANDOFF_DIR)
 
+# The driver reads the lines that start with PHASE, PORT, FIGURE, CHAIN or
+# ANNOTATION. It judges warnings only after the first PHASE, since the kit's
+# own Liberty files give hundreds.
 proc phase {name} {
   puts "PHASE $name"
 }
@@ -102,10 +93,6 @@ proc constrain_ports {} {
   set_output_delay 0 -clock clk [get_ports {out_* scan_out*}]
 }
 
-proc remove_derates {} {
-  unset_timing_derate
-}
-
 switch $task {
   liberty {
     foreach corner {slow fast} {
@@ -185,10 +172,10 @@ switch $task {
     phase timing
     if {$drivers} {
       report_port_figures ${task}_ocv
-      remove_derates
+      unset_timing_derate
       report_port_figures ${task}_nominal
     } else {
-      remove_derates
+      unset_timing_derate
       report_port_figures ${task}_ideal
     }
   }
