@@ -42,12 +42,12 @@ class Report:
         self.failures += 1
 
 
-def run_sta(task, label, folder, scratch, **settings):
+def run_sta(kind, label, folder, scratch, **settings):
     """One OpenSTA session; returns its phases, each a list of lines."""
-    name = "_".join([task, label] + [value for value in settings.values() if "/" not in value])
+    name = "_".join([kind, label] + [value for value in settings.values() if "/" not in value])
     work = os.path.join(scratch, name)
     os.makedirs(work, exist_ok=True)
-    env = dict(os.environ, HANDOFF_TASK=task, HANDOFF_DIR=folder, HANDOFF_SCRATCH=work)
+    env = dict(os.environ, HANDOFF_KIND=kind, HANDOFF_DIR=folder, HANDOFF_SCRATCH=work)
     env.update({f"HANDOFF_{key.upper()}": value for key, value in settings.items()})
     log = os.path.join(scratch, f"sta_{name}.log")
     with open(log, "w") as handle:

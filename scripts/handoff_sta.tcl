@@ -1,6 +1,6 @@
 # OpenSTA sessions on the hand-off views, for scripts/check_handoff.py
 
-set task $::env(HANDOFF_TASK)
+set kind $::env(HANDOFF_KIND)
 set folder $::env(HANDOFF_DIR)
 
 # The driver reads the lines that start with PHASE, PORT, FIGURE, CHAIN or
@@ -93,7 +93,7 @@ proc constrain_ports {} {
   set_output_delay 0 -clock clk [get_ports {out_* scan_out*}]
 }
 
-switch $task {
+switch $kind {
   liberty {
     foreach corner {slow fast} {
       phase liberty_$corner
@@ -157,7 +157,7 @@ switch $task {
   model {
     set corner $::env(HANDOFF_CORNER)
     set drivers [expr {![info exists ::env(HANDOFF_DRIVERS)] || $::env(HANDOFF_DRIVERS)}]
-    if {$task eq "flat"} {
+    if {$kind eq "flat"} {
       read_block $folder $corner
     } else {
       read_kit $folder $corner
@@ -171,17 +171,17 @@ switch $task {
     constrain_ports
     phase timing
     if {$drivers} {
-      report_port_figures ${task}_ocv
+      report_port_figures ${kind}_ocv
       unset_timing_derate
-      report_port_figures ${task}_nominal
+      report_port_figures ${kind}_nominal
     } else {
       unset_timing_derate
-      report_port_figures ${task}_ideal
+      report_port_figures ${kind}_ideal
     }
   }
 
   default {
-    error "unknown HANDOFF_TASK $task"
+    error "unknown HANDOFF_KIND $kind"
   }
 }
 phase end
