@@ -60,19 +60,60 @@ flow-rc-correlation:
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC by mode, and a Liberty
 # model a corner. Each corner's model is written in a session of its own, since
 # with both corners loaded the fast model takes the slow clock-to-output delays.
+# The SDC of each mode is written with both corners loaded, so that its
+# reference register lies near the mean clock arrival at both.
 FLOW_HANDOFF = build/handoff
 HANDOFF_CHAINS = $(FLOW_RESULTS)/scan_chains.json
+HANDOFF_RUN = HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=2
 .PHONY: flow-handoff
 flow-handoff: flow-final
 	rm -rf $(FLOW_HANDOFF)
 	mkdir -p $(FLOW_HANDOFF)
 	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) \
-	    $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=2 CORNERS=$$corner run \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) CORNERS=$$corner run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode $(HANDOFF_RUN) CORNERS='slow fast' run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/dpac.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/dpac.spef
 	cp $(HANDOFF_CHAINS) $(FLOW_HANDOFF)/dpac_scan_chains.json
-	cp constraints/dpac_common.sdc constraints/dpac_func.sdc constraints/dpac_shift.sdc $(FLOW_HANDOFF)
 	ls -l $(FLOW_HANDOFF)
+
+# The views of both outlines read back in OpenSTA and KLayout, after
+# flow-handoff and eco-short-handoff. The Python must have KLayout's module.
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_CHECK = $(HANDOFF_PYTHON) scripts/check_handoff.py --scratch build/handoff-check
+.PHONY: handoff-check handoff-check-test handoff-compare
+handoff-check:
+	$(HANDOFF_CHECK) check build/handoff build/handoff-short
+
+# The same check must fail on an SDC that names a port the block does not
+# have, on a short-outline LEF with one west pin moved 0.96 um north, and on a
+# folder without its fast model
+HANDOFF_BAD = build/handoff-check/bad
+handoff-check-test:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/full $(HANDOFF_BAD)/short $(HANDOFF_BAD)/missing
+	for outline in full short missing; do \
+	  source=build/handoff$$([ $$outline = short ] && echo -short); \
+	  for view in $$(ls $$source); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_BAD)/$$outline/$$view; done; \
+	done
+	rm $(HANDOFF_BAD)/full/dpac_func.sdc $(HANDOFF_BAD)/short/dpac.lef $(HANDOFF_BAD)/missing/dpac_fast.lib
+	cp build/handoff/dpac_func.sdc $(HANDOFF_BAD)/full/dpac_func.sdc
+	echo "set_input_delay 10 -clock [get_clocks {clk}] [get_ports {in_ready}]" >> $(HANDOFF_BAD)/full/dpac_func.sdc
+	awk '/^  PIN in_valid$$/ {pin = 1} pin && /^ *RECT / {$$3 += 0.96; $$5 += 0.96; pin = 0} {print}' \
+	  build/handoff-short/dpac.lef > $(HANDOFF_BAD)/short/dpac.lef
+	! cmp -s build/handoff-short/dpac.lef $(HANDOFF_BAD)/short/dpac.lef
+	! $(HANDOFF_CHECK) check $(HANDOFF_BAD)/full $(HANDOFF_BAD)/short > $(HANDOFF_BAD)/check.log
+	grep "^FAIL names: full func .*in_ready" $(HANDOFF_BAD)/check.log
+	grep "^FAIL pins: moved .*in_valid" $(HANDOFF_BAD)/check.log
+	! $(HANDOFF_CHECK) check $(HANDOFF_BAD)/missing build/handoff-short > $(HANDOFF_BAD)/missing.log
+	grep "^FAIL views: full: .*dpac_fast.lib" $(HANDOFF_BAD)/missing.log
+	echo "the hand-off check failed on every bad input as it must"
+
+# Each Liberty model against the block timed flat at its corner
+handoff-compare:
+	set -o pipefail; $(HANDOFF_CHECK) compare --label full build/handoff | tee build/handoff/compare.txt
+	set -o pipefail; $(HANDOFF_CHECK) compare --label short build/handoff-short | tee build/handoff-short/compare.txt
