@@ -113,6 +113,14 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 
      - 9,529
+   * - ``ci-time``
+     - CI on a clean clone, layout checks side by side (27.6 min under load)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``rc-correlation``
      - parasitic estimates against extraction on the third full-size routed run
      - 
