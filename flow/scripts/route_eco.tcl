@@ -1,0 +1,109 @@
+# ECO on the routed database: split the nets over a slew or capacitance limit,
+# then route only the changed nets again
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# Failing nets, from the extraction check
+set list [open $::env(RESULTS_DIR)/$::env(ECO_NETS)]
+set names [split [string trim [read $list]] \n]
+close $list
+if {[llength $names] == 0} {
+  utl::info FLW 979 "No net over a limit: the routed database is kept."
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+  return
+}
+
+remove_fillers
+source [file join [file dirname [info script]] route_layers.tcl]
+global_route -start_incremental
+
+# Split each net's loads in two halves along the longer side of their box,
+# each half behind a new buffer at its centre
+set dbu [$block getDbUnitsPerMicron]
+set changed {}
+set buffers {}
+foreach name $names {
+  set net [$block findNet $name]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] < 2} {
+    utl::warn FLW 986 "Net $name has [llength $loads] loads and is not split."
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  lappend changed $net
+  foreach group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) \
+      -load_pins [lmap load $group {lindex $load 0}] -location [list $x $y] \
+      -buffer_name eco_buffer -net_name eco_net]]
+    lappend buffers $inst
+    lappend changed [[$inst findITerm Y] getNet]
+  }
+  utl::info FLW 987 "Net $name split into $half and [llength $group] loads."
+}
+
+# Only the new buffers may move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 988 "[llength $buffers] buffers added, [llength $changed] nets to route:\
+  [join [lmap net $changed {$net getName}] {, }]."
+global_route -end_incremental
+
+# A pin that loses its access points stops the router (DRT-1231), also on nets
+# that were not changed. Their wires go too, and the route starts again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {line name} $pins {
+    set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+    utl::warn FLW 989 "No access to pin $name: net [$net getName] is routed again."
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+write_db $::env(RESULTS_DIR)/5_eco.odb
