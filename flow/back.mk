@@ -1,11 +1,11 @@
-# Implementation flow from the placed design: clock tree, routing, final report and GDS
+# Implementation flow from the placed design: clock tree, routing, ECO, final report and GDS
 
 # The back of the flow rebuilds the placement first. With FLOW_FRONT empty,
 # it starts from the 3_place.odb and 3_place.sdc already in FLOW_RESULTS.
 FLOW_FRONT = flow-place
 FLOW_CLOCK_STAGE = 4_cts
 
-.PHONY: flow-cts flow-global-route flow-route flow-final flow-clock-report
+.PHONY: flow-cts flow-global-route flow-route flow-eco flow-final flow-clock-report
 
 # Clock tree, memory clock taps, repair against the tree
 flow-cts: $(FLOW_FRONT)
@@ -32,14 +32,50 @@ flow-route: flow-global-route
 	  --outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# Extraction, final report at each corner, and GDS
-flow-final: flow-route
+# ECO on the routed database: the nets with a pin over a slew or capacitance
+# limit on the extracted wires, in the functional mode at each corner, are split
+# and routed again. Extraction has a session of its own, before and after the
+# change, since it rewrites the wires of the database that it reads. The new
+# wires are routed in a cut-down copy, merged back and checked against the
+# router's rules in the whole block. With no net over a limit, 5_eco.odb is a
+# copy of 5_route.odb.
+FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_common.sdc flow/config.mk flow/route.mk \
+  flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl flow/scripts/extract_limits.tcl \
+  flow/scripts/route_eco.tcl flow/scripts/merge_eco.tcl flow/scripts/check_window.tcl
+FLOW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
+
+# $(call flow_eco_steps,ORFS make command)
+flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=5_route.spef \
+	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
+	RUN_LOG_NAME_STEM=5_eco_1_extract && \
+	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) $(1) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_eco_2_route && \
+	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/merge_eco.tcl \
+	RUN_LOG_NAME_STEM=5_eco_3_merge && \
+	ECO_NETS=5_eco_nets.txt ECO_ODB=5_route.odb ECO_DRC=5_eco_window_before.rpt $(1) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl RUN_LOG_NAME_STEM=5_eco_4_window_before && \
+	ECO_NETS=5_eco_nets.txt ECO_ODB=5_eco.odb ECO_DRC=5_eco_window_after.rpt \
+	ECO_DRC_BEFORE=5_eco_window_before.rpt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl \
+	RUN_LOG_NAME_STEM=5_eco_5_window_after && \
+	ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
+	ECO_NETS=5_eco_nets_left.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
+	RUN_LOG_NAME_STEM=5_eco_6_check
+
+flow-eco: flow-route
+	$(FLOW_STAGE) eco $(FLOW_STAMPS) \
+	  --inputs $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_INPUTS) \
+	  --outputs $(FLOW_RESULTS)/5_eco.odb \
+	  -- "$(call flow_eco_steps,$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)')"
+
+# Final report at each corner on a new extraction, and GDS. The platform has
+# no density fill, so the ECO's database is the filled one.
+flow-final: flow-eco
 	$(FLOW_STAGE) final $(FLOW_STAMPS) \
-	  --inputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/final.mk \
+	  --inputs $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/final.mk \
 	    flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
-	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
+	  -- "cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb && \
+	    $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 
 # Skew, insertion, port registers, memory clock advance and memory hold of
 # one stage (FLOW_CLOCK_STAGE: 3_place, 4_cts, 5_1_grt or 6_final)

@@ -1,9 +1,9 @@
 # Short outline: the frozen netlist in the outline without the north strip.
 # It starts from the full-size design's globally placed database, whose scan
 # chains and port registers it keeps, and makes the floorplan, placement, clock
-# tree, routing and GDS again in build/eco-short with the frozen flow's scripts.
-# Only the hook after global placement differs: port registers go beside their
-# pins again, and the chains are not stitched anew.
+# tree, routing, routed-database ECO and GDS again in build/eco-short with the
+# frozen flow's scripts. Only the hook after global placement differs: port
+# registers go beside their pins again, and the chains are not stitched anew.
 
 ECO_SHORT_STRIP = 11.880
 ECO_SHORT_WORK = build/eco-short
@@ -15,7 +15,7 @@ ECO_SHORT_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/scripts/port_registers.tcl
 
 .PHONY: eco-short-floorplan eco-short-global-place eco-short-place eco-short-cts \
-  eco-short-global-route eco-short-route eco-short-final
+  eco-short-global-route eco-short-route eco-short-eco eco-short-final
 
 eco-short-floorplan: flow-global-place
 	$(FLOW_STAGE) floorplan $(ECO_SHORT_STAMPS) \
@@ -63,12 +63,19 @@ eco-short-route: eco-short-global-route
 	  --outputs $(ECO_SHORT_RESULTS)/5_route.odb $(ECO_SHORT_RESULTS)/5_route.sdc \
 	  -- "$(ECO_SHORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-eco-short-final: eco-short-route
+eco-short-eco: eco-short-route
+	$(FLOW_STAGE) eco $(ECO_SHORT_STAMPS) \
+	  --inputs $(ECO_SHORT_RESULTS)/5_route.odb $(FLOW_ECO_INPUTS) \
+	  --outputs $(ECO_SHORT_RESULTS)/5_eco.odb \
+	  -- "$(call flow_eco_steps,$(ECO_SHORT_ORFS))"
+
+eco-short-final: eco-short-eco
 	$(FLOW_STAGE) final $(ECO_SHORT_STAMPS) \
-	  --inputs $(ECO_SHORT_RESULTS)/5_route.odb $(ECO_SHORT_RESULTS)/5_route.sdc flow/config.mk \
+	  --inputs $(ECO_SHORT_RESULTS)/5_eco.odb $(ECO_SHORT_RESULTS)/5_route.sdc flow/config.mk \
 	    flow/final.mk flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/6_final.odb $(ECO_SHORT_RESULTS)/6_final.gds \
-	  -- "$(ECO_SHORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
+	  -- "cp $(ECO_SHORT_RESULTS)/5_eco.odb $(ECO_SHORT_RESULTS)/6_1_fill.odb && \
+	    $(ECO_SHORT_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
 
 # The short floorplan held to the floorplan and scan targets (in CI). The
 # utilization target, 55%, is that of the frozen scan netlist at floorplan

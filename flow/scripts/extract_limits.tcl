@@ -65,5 +65,5 @@ foreach net $failing {
 }
 close $list
 if {[llength $failing]} {
-  utl::warn FLW 978 "[llength $failing] nets with a pin over a limit: [join $failing {, }]."
+  utl::warn FLW 978 "Nets with a pin over a limit ([llength $failing]): [join $failing {, }]."
 }

@@ -77,6 +77,73 @@ foreach net $changed {
 utl::info FLW 988 "[llength $buffers] buffers added, [llength $changed] nets to route:\
   [join [lmap net $changed {$net getName}] {, }]."
 global_route -end_incremental
+write_db $::env(RESULTS_DIR)/5_eco_edit.odb
+
+# The changed nets are routed in a copy cut down to their surroundings, and
+# merge_eco.tcl brings the new wires back. On the whole block, the router's
+# first passes build every region with all its nets even when only a few are
+# unrouted, which took as much memory as the original routing.
+set margin [expr {5 * $dbu}]
+set boxes {}
+foreach net $changed {
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+}
+set xmin [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}]
+set ymin [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}]
+set xmax [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}]
+set ymax [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]
+set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
+puts $file "$xmin $ymin $xmax $ymax"
+puts $file [lmap net $changed {$net getName}]
+close $file
+proc in_window {box} {
+  global xmin ymin xmax ymax
+  expr {[$box xMax] >= $xmin && [$box xMin] <= $xmax && [$box yMax] >= $ymin && [$box yMin] <= $ymax}
+}
+
+# Nets near the window stay whole, with all their cells, and the rest goes
+set kept_insts [dict create]
+set dropped_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set near [expr {$net in $changed}]
+  foreach guide [$net getGuides] {
+    if {$near} {
+      break
+    }
+    set near [in_window [$guide getBox]]
+  }
+  foreach iterm [$net getITerms] {
+    if {$near} {
+      break
+    }
+    set near [in_window [[$iterm getInst] getBBox]]
+  }
+  if {$near} {
+    foreach iterm [$net getITerms] {
+      dict set kept_insts [$iterm getInst] 1
+    }
+  } else {
+    lappend dropped_nets $net
+  }
+}
+foreach net $dropped_nets {
+  odb::dbNet_destroy $net
+}
+set dropped_insts 0
+foreach inst [$block getInsts] {
+  if {![dict exists $kept_insts $inst] && ![in_window [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr dropped_insts
+  }
+}
+utl::info FLW 999 "Routing window ([expr {$xmin / $dbu}] [expr {$ymin / $dbu}])\
+  ([expr {$xmax / $dbu}] [expr {$ymax / $dbu}]) um: [llength [$block getNets]] nets and\
+  [llength [$block getInsts]] cells kept, [llength $dropped_nets] nets and $dropped_insts cells left out."
 
 # A pin that loses its access points stops the router (DRT-1231), also on nets
 # that were not changed. Their wires go too, and the route starts again.
@@ -101,9 +168,4 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-write_db $::env(RESULTS_DIR)/5_eco.odb
+write_db $::env(RESULTS_DIR)/5_eco_window.odb

@@ -1,0 +1,90 @@
+# Router rule check over the ECO's routing window, in the whole block
+
+set list [open $::env(RESULTS_DIR)/$::env(ECO_NETS)]
+set names [split [string trim [read $list]] \n]
+close $list
+if {[llength $names] == 0} {
+  return
+}
+
+read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
+source [file join [file dirname [info script]] route_layers.tcl]
+set file [open $::env(RESULTS_DIR)/5_eco_window.txt]
+set box [gets $file]
+close $file
+set report $::env(REPORTS_DIR)/$::env(ECO_DRC)
+drt::check_drc -box $box -output_file $report
+
+# Markers as {type sources box}
+proc markers {report} {
+  set file [open $report]
+  set found {}
+  foreach line [split [read $file] \n] {
+    regexp {violation type: (.*)} $line -> type
+    regexp {srcs: (.*)} $line -> sources
+    if {[regexp {bbox = (.*)} $line -> bbox]} {
+      lappend found [list $type $sources $bbox]
+    }
+  }
+  close $file
+  return $found
+}
+
+# The routed block has markers of its own once read back (a net's own
+# spacing, end-of-line keep-outs), which its router cleared in its session.
+# A new marker counts against the ECO when one of its nets has other wires
+# than in the routed block, or one of its cells is new.
+if {[info exists ::env(ECO_DRC_BEFORE)]} {
+  set block [ord::get_db_block]
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $::env(RESULTS_DIR)/5_route.odb
+  set routed_block [[$routed_db getChip] getBlock]
+  proc wire_data {wire} {
+    if {$wire eq "NULL"} {
+      return {}
+    }
+    set data {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $data
+  }
+  proc changed_source {source} {
+    global block routed_block
+    lassign [split $source :] kind name
+    if {$kind eq "inst"} {
+      return [expr {[$routed_block findInst $name] eq "NULL"}]
+    }
+    if {$kind ne "net"} {
+      return 0
+    }
+    set routed [$routed_block findNet $name]
+    return [expr {$routed eq "NULL"
+      || [wire_data [$routed getWire]] ne [wire_data [[$block findNet $name] getWire]]}]
+  }
+
+  set before [lmap marker [markers $::env(REPORTS_DIR)/$::env(ECO_DRC_BEFORE)] {lreplace $marker 1 1}]
+  set after [markers $report]
+  set new {}
+  set eco {}
+  foreach marker $after {
+    if {[lreplace $marker 1 1] in $before} {
+      continue
+    }
+    lappend new $marker
+    foreach source [lindex $marker 1] {
+      if {[changed_source $source]} {
+        lappend eco $marker
+        break
+      }
+    }
+  }
+  utl::info FLW 1002 "Router rule markers in the window: [llength $before] before the ECO,\
+    [llength $after] after it, [llength $new] new, [llength $eco] of them on changed nets or new cells."
+  foreach marker $new {
+    utl::info FLW 1003 "New marker [lindex $marker 0] ([lindex $marker 1]) at [lindex $marker 2]."
+  }
+  if {[llength $eco]} {
+    utl::warn FLW 1004 "[llength $eco] router rule markers on the ECO's nets or cells, see $report."
+  }
+}
