@@ -379,6 +379,18 @@ ports, the logic (up to sizes and buffers) and the pin shapes to those of the
 full-size layout. The scan shift simulation of the short outline follows the chain
 list of the full-size layout, so it fails if a chain changed.
 
+Routed-database ECO. Global route estimates wire resistance, and the extracted
+wires can still put a few pins over the Liberty slew limit of 320 ps (the first
+full-size run left 17 scan-enable pins of one 74-load net at up to 325 ps). So
+the flow checks slew and capacitance on the extracted routed design in mode
+``func`` at both corners, before the final report (``make flow-eco``). Each net
+with a pin over a limit gets its loads split in two halves by location, each
+half behind a new buffer, and only the changed nets are routed again, in a copy
+of the block cut down to their surroundings. Every other wire is kept. The
+extraction has a session of its own, because it rewrites the wires of the
+database that it reads. Both outlines run this stage, and it leaves the routed
+database as it is when nothing fails.
+
 The power grid has M1 and M2 rails and straps on M5 to M9. M6 and M8 both run
 horizontally, so straps on M7 join them. M8 and M9 carry only power, and the M9
 straps are the block's supply pins. Signals use M1 to M7. The static IR drop stays

@@ -73,6 +73,14 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 router; 18 slew pins
      - 
+   * - ``route-eco``
+     - routed-database ECO (``flow-eco``) on the third run's routed database
+     - +35.5 (func)
+     - 
+     - +6.2 (func, FF)
+     - 
+     - 0 router in the window; 0 slew pins (from 18)
+     - 
    * - ``release-short``
      - ``make signoff-short``, short outline (PASS)
      - +47.0
