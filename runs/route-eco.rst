@@ -13,8 +13,9 @@ Why the first attempt routed every net again
 --------------------------------------------
 
 The first attempt ran inside the final stage. It extracted the routed block,
-split the net, and then ran ``detailed_route``. Its log shows a router that
-starts from scratch and then finds the old wires in its way::
+split the net, and then ran ``detailed_route``. Its log shows track assignment
+over every guide and far more violations than the original route had at the
+same point of its first pass (3,667)::
 
     [INFO RCX-0045] Extract 68984 nets, 589169 rsegs, 589169 caps, 691803 ccs
     [INFO FLW-0995] ECO: 2 buffers added, 7 nets to route.
@@ -45,8 +46,8 @@ from the decoded wires, the changed nets by ``flow/scripts/wire_changes.py``):
      - 180,346
      - 0
 
-46,252 nets came out with other decoded wires. The router reads the rewritten wires
-as initial routing, so its first passes skip them, but they no longer meet its
+46,252 nets came out with other decoded wires. The router reads the rewritten
+wires as initial routing, so its first passes skip them, but they no longer meet its
 rules (missing patches, pins that the decoded paths miss). The same order on
 the small ORFS design ``gcd`` shows it in a few seconds. A plain
 ``detailed_route`` of its routed database ends the first pass with 4
@@ -57,9 +58,9 @@ first pass with 5,698 violations and stops::
 
 ``remove_fillers``, ``global_route -start_incremental`` and
 ``-end_incremental``, and ``odb::dbWire_destroy`` on three nets each left the
-``gcd`` re-route at those same 5 changed nets, besides the destroyed ones. The final stage itself also writes
-``6_final.odb`` before it extracts. Note that ORFS's 6_1_fill step is a copy on
-ASAP7, so the attempt lost nothing else there.
+``gcd`` re-route at those same 5 changed nets, besides the destroyed ones. The
+final stage itself writes ``6_final.odb`` before it extracts, and its 6_1_fill
+step is a copy on ASAP7, so nothing else in it touched the wires.
 
 A second finding
 ----------------
@@ -70,9 +71,9 @@ and the router's first three passes run in its incremental mode, but each of
 its work regions is still built with all the nets that cross it, and only the
 unrouted ones are queued for routing. Pin access took 8 min 36 s, and the
 first pass reached 16.9 GB at 20% (the original route had 13.0 GB there). We
-stopped it at 20.7 GB. A second try with ``MALLOC_ARENA_MAX=2`` made pin access much
-slower (10,000 of 43,102 groups after 13 minutes) and was stopped before the
-first pass.
+stopped it at 20.7 GB. A second try with ``MALLOC_ARENA_MAX=2`` made pin
+access much slower (10,000 of 43,102 groups after 13 minutes) and was stopped
+before the first pass.
 
 The stage
 ---------
@@ -98,8 +99,9 @@ The stage
    ``check_antennas``, and writes ``5_eco.odb``. Wires changed on a net that
    reaches beyond the window are not taken, since the window did not hold all
    that lies along it.
-4. and 5. ``check_window.tcl`` runs the router's rule check over the window in
-   the whole block, before and after, and names the new markers.
+4. ``check_window.tcl`` runs the router's rule check over the window in the
+   whole of ``5_route.odb``.
+5. It runs the same check in ``5_eco.odb`` and names the markers that are new.
 6. ``extract_limits.tcl`` extracts ``5_eco.odb`` and gives the figures after
    the change.
 
