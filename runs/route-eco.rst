@@ -190,8 +190,15 @@ the machine at the time. The step that does nothing was shown on ``gcd``,
 where ``5_eco.odb`` came out byte for byte equal to ``5_route.odb``. There, with a
 limit of 110 ps in the SDC, the stage also took 67 pins to 0.
 
-Not run: ``flow-final`` on ``5_eco.odb``, the project's own checks, and
-``signoff``, so the sign-off DRC deck and LVS have not seen the ECO. The short
-outline's stage has not been run. The flow SDC's own final report (``scan_en``
-free) will time the new buffers on the scan-enable path. Sign-off's modes do
-not, since ``scan_en`` is a constant there.
+``make flow-final -o flow-eco`` then took the final ``5_eco.odb`` through the
+final report and GDS in 11 min 7 s (2.9 GB). Its report uses the flow SDC, where
+``scan_en`` is free, so it times the new buffers on the scan-enable path::
+
+    [INFO FLW-0975] slow: setup WNS 21.1 ps, TNS 0.0 ps, hold WNS 2.7 ps, TNS 0.0 ps
+    [INFO FLW-0975] fast: setup WNS 140.3 ps, TNS 0.0 ps, hold WNS 4.6 ps, TNS 0.0 ps
+
+against 21.2, 2.7, 140.3 and 4.6 ps in the third run's own final report.
+
+Not run: the project's own checks and ``signoff``, so the sign-off DRC deck and
+LVS have not seen the ECO. The short outline's stage has not been run, nor has
+the stage's DRT-1231 retry, which no run needed.
