@@ -189,7 +189,7 @@ sample at row r and column c:
    y - (x >> i)) and the phase grows by t(i); otherwise (x, y) becomes
    (x - (y >> i), y + (x >> i)) and the phase falls by t(i). Here
    t(i) = floor(atan(2^-i) / (2 pi) * 2^16 + 0.5). The result is the magnitude
-   M = x, which is K |z| with the CORDIC gain K = 1.64676, and the phase P modulo
+   M = x, which is K ``|z|`` with the CORDIC gain K = 1.64676, and the phase P modulo
    2^16. The registers are W + 3 bits wide, so nothing overflows.
 2. Amplitude A = min((M * scale) >> 12, 4096), a fraction with 12 bits, where
    4096 is one.
@@ -233,7 +233,8 @@ at each width, counting the interior phases within one unit of 8 bits:
    * - 16
      - 100.0%
      - 99.3%
- Rounding half up also leaves a
+
+Rounding half up also leaves a
 bias of several hundred LSB in sample (0, 0) and along column 0, which the output
 formatter drops with the border.
 
