@@ -5,7 +5,7 @@ set list [open $::env(RESULTS_DIR)/$::env(ECO_NETS)]
 set names [split [string trim [read $list]] \n]
 close $list
 if {[llength $names] == 0} {
-  return
+  exit 0
 }
 
 read_db $::env(RESULTS_DIR)/5_eco_edit.odb

@@ -14,7 +14,7 @@ close $list
 if {[llength $names] == 0} {
   utl::info FLW 979 "No net over a limit: the routed database is kept."
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
-  return
+  exit 0
 }
 
 remove_fillers
