@@ -5,7 +5,7 @@ export TMPDIR = /tmp
 SIGNOFF = signoff run signoff/dpac.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: test ci model-test transpose-check cases bench function early floorplan-check signoff
+.PHONY: release test ci model-test transpose-check cases bench function early floorplan-check signoff
 
 include flow/flow.mk
 include tb/gate/gate.mk
@@ -38,16 +38,14 @@ early: flow-global-place
 
 # Whole sign-off: the flow to GDS, the project's own checks, then every check
 # of the sign-off command. Both parts run before the verdict, and the command
-# writes its figures to runs/signoff.csv. SIGNOFF_FLAGS=--release applies the
-# release bars in the same run.
-SIGNOFF_FLAGS =
+# writes its figures to runs/signoff.csv.
 OWN_CHECKS = floorplan-check scan-shift reset-x flow-clock-report
 signoff: flow-final
 	status=0; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) FLOW_CLOCK_STAGE=6_final \
 	  FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb GATE_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  GATE_WORK=build/gate-final || status=1; \
-	$(SIGNOFF) -j 8 --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpac || status=1; \
+	$(SIGNOFF) -j 8 --record --out $(SIGNOFF_OUT)/dpac || status=1; \
 	exit $$status
 
 # Continuous integration: the RTL checks and the layout checks side by side.
@@ -67,3 +65,13 @@ ci-function:
 ci-layout:
 	$(MAKE) --no-print-directory -j1 flow-global-place
 	$(MAKE) --no-print-directory -j4 -O $(CI_LAYOUT)
+
+# Release bars on both outlines, once make signoff and make signoff-short have
+# run. The command compares a release's figures with the recorded ones, so it
+# takes a run of its own.
+.PHONY: release-full release-short
+release: release-full release-short
+release-full:
+	$(SIGNOFF) -j 8 --release --out $(SIGNOFF_OUT)/release-dpac
+release-short:
+	signoff run signoff/dpac_short.toml -j 8 --release --out $(SIGNOFF_OUT)/release-dpac-short
