@@ -97,6 +97,14 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 
      - 
+   * - ``release-1.0``
+     - full outline: clean clone to GDS, ``make signoff`` (PASS)
+     - +33.7
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,429
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 
@@ -140,8 +148,8 @@ before the clock tree it is timed with ideal clocks.
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and
-``final.png`` by the same script from the final database of run
-``release-full``. From ``release-full`` on, the slack figures are sign-off's
+``final.png`` by the same script from the final database of the full outline
+in run ``release-1.0``. From ``release-full`` on, the slack figures are sign-off's
 (setup at SS in mode ``func``, hold at FF); ``runs/signoff.csv`` holds the
 recorded figures of the last sign-off run of each configuration. Run ``handoff``
 reads the hand-off SDCs with the final netlists and SPEF of the third full-size

@@ -1,0 +1,197 @@
+Release 1.0
+===========
+
+Release 1.0 is the closing run of both outlines. It was made in a clean clone of
+``main`` with an empty build folder (``build`` linked to an empty folder under
+``/var/cache``). It carries every change of the closing work into one run: the
+scan-enable tree built by location, three cycles for ``scan_en`` in the flow SDC,
+the corrected layer RC, register arrays mapped word by word in synthesis, and the
+routed-database ECO stage.
+
+How it was run
+--------------
+
+The clone was made at commit 07ac8e2, and ``make flow-route`` took the full
+outline from synthesis through detailed routing. The later commits changed none
+of the flow stages' inputs, so at each later pull ``flow/stage.py`` reported every
+stage up to detailed routing as kept (``inputs unchanged, stage kept``), and the
+stages after it ran on the newer files. The first ``make flow-final`` stopped in
+the ECO stage, whose script ended with ``return`` outside a procedure when no net
+was over a limit; commit 7b79b7a made it ``exit`` and the stage then passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Time
+     - Result
+   * - ``make flow-route`` (synthesis to detailed route, full outline)
+     - 07ac8e2
+     - 123 min (detailed route 71 min, 23.8 GB)
+     - 0 router violations
+   * - ``make flow-final`` (ECO stage and final stage)
+     - 7b79b7a
+     - 16 min
+     - ECO stage: no net over a limit, database kept
+   * - ``make signoff``: the project's own checks
+     - 7b79b7a
+     - 8 min
+     - scan shift, reset and floorplan pass; clock report fails on the memory
+       clock advance (below)
+   * - ``signoff run signoff/dpac.toml -j 8 --record``
+     - 7b79b7a
+     - 20 min
+     - SIGNOFF PASS, 28 checks
+   * - ``make flow-handoff``
+     - 7b79b7a
+     - 8 min
+     - views in ``build/handoff``
+
+The ``make signoff`` invocation was first given ``--release`` as well, and the
+command refused it after the project's own checks had run::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So the recorded run was started on its own with the same command line that
+``make signoff`` uses, and the release bars have their own targets now
+(``make release``).
+
+Full outline
+------------
+
+The command's verdict::
+
+    SIGNOFF PASS dpac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release-full`` (second run)
+     - ``release-1.0``
+   * - Setup WNS, func, SS
+     - +38.5 ps
+     - +33.7 ps
+   * - Hold WNS at FF, both modes
+     - +5.0 ps
+     - +3.6 ps
+   * - Hold WNS at SS, both modes
+     - +16.2 ps
+     - +16.8 ps
+   * - Pins over the slew limit (320 ps)
+     - 17, worst 325.2 ps
+     - 0, worst 239.3 ps (SS)
+   * - Worst scan-enable slew at a load (clock report)
+     - 325.2 ps
+     - 161.5 ps (SS), 120.5 ps (FF)
+   * - Registers proved by name against the RTL
+     - 8,145, 672 of them through the renaming exception
+     - 8,129, no exception
+   * - Clock skew, clock slew, port skew (SS)
+     - 54.0, 35.9, 22.2 ps
+     - 59.6, 40.7, 24.0 ps
+   * - Hold buffers after the tree
+     - 2,132
+     - 2,337
+   * - Placed cells, cell area, utilization after repair
+     - 68,908, 9,361 um2, 51.0%
+     - 69,890, 9,429 um2, 51.3%
+   * - Scan netlist at floorplan, utilization
+     - 9,183 um2, 49.83%
+     - 9,220 um2, 49.98%
+   * - Router and deck DRC, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - Power, IR drop (estimates)
+     - 121.5 mW, 1.57%
+     - 121.7 mW, 1.61%
+
+The scan netlist grew by 37 um2 because synthesis now maps each register array
+word by word before its memory passes. The outline stays at 204.768 x 129.600 um.
+
+Five worst setup endpoints, mode ``func`` at SS (sign-off's own slack list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Endpoint
+     - Start
+   * - +33.7 ps
+     - ``u_band_limit/re_low_3[16]`` D
+     - ``u_band_limit/gain_2[3]``
+   * - +36.1 ps
+     - ``u_band_limit/re_low_3[15]`` D
+     - ``u_band_limit/gain_2[3]``
+   * - +36.2 ps
+     - ``u_band_limit/re_high_3[14]`` D
+     - ``u_band_limit/gain_2[6]``
+   * - +39.2 ps
+     - ``u_band_limit/im_low_3[14]`` D
+     - ``u_band_limit/gain_2[2]``
+   * - +40.6 ps
+     - ``u_band_limit/im_low_3[16]`` D
+     - ``u_band_limit/gain_2[2]``
+
+All five are the band-limit multiply's third stage, the partial products of the
+mask gain. Before this run the twiddle multipliers of the row FFT held the worst
+paths (+35.5 ps); both are one multiply stage a cycle, and 34 ps is what remains
+of the 909 ps period at SS with 5% derate and 27 ps of uncertainty.
+
+Five worst hold endpoints at FF. Both modes give the same list, since the
+shift-only paths have more slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Endpoint
+     - Start
+   * - +3.6 ps
+     - ``u_fft_col_inv/g_inverse.u_span_16/delay_re[3][8]`` SI
+     - port ``scan_in[8]``
+   * - +6.0 ps
+     - ``u_egress/phase_1[1]`` D
+     - ``u_encode/pad[36][1]``
+   * - +6.1 ps
+     - ``u_egress/phase_1[2]`` D
+     - ``u_encode/pad[36][2]``
+   * - +6.9 ps
+     - ``u_fft_col_inv/g_inverse.u_span_16/out_im[6]`` SI
+     - ``u_transpose_2/write_word[24]``
+   * - +7.1 ps
+     - ``u_egress/phase_1[3]`` D
+     - ``u_encode/pad[36][3]``
+
+The worst is the first register of chain 8 behind its ``scan_in`` pin, whose hold
+budget counts from the mean clock arrival with a minimum input delay of zero.
+The next are register-to-register hops that the flow repaired to its 10 ps margin
+on the flow's own extraction (1.2 ps of margin at FF on the flow SDC). Hold at FF
+is thinner than in the second run (+3.6 against +5.0 ps) and was not improved:
+it passes, with little margin, in both modes.
+
+The project's own checks on the final database: scan shift through all 16 chains
+(7,940 registers) passes, the four-state reset simulation passes (19 outputs
+known from cycle 4), the floorplan and scan check passes. The clock report fails
+on one rule, the memory clock advance:
+
+.. code-block:: text
+
+    Memory clock advance, at least 60.0 ps at FF
+    pin                                           SS arr   SS adv   FF arr   FF adv   slew
+    u_band_limit/u_mask_0/u_macro/clk    ok        176.9    119.1    103.3     74.8   28.9
+    u_transpose_1/u_bank_0/u_macro/wclk  FAIL      198.0     98.0    118.1     59.9   51.0
+    u_transpose_1/u_bank_1/u_macro/rclk  FAIL      203.8     92.2    123.5     54.6   51.8
+    u_transpose_1/u_bank_2/u_macro/wclk  ok        197.3     98.7    117.4     60.6   51.1
+    u_transpose_2/u_bank_0/u_macro/wclk  ok        143.1    152.9     85.6     92.4   50.4
+    Memory inputs: 1307 and 64 tied, timed for hold at FF: 1307, worst 23.8 ps, below zero: 0
+
+The tree step read 75.4 ps of advance at FF for the first transpose's tap; after
+routing, the net from that tap reaches the four banks with 51 ps of slew, and the
+banks are clocked 54.6 to 60.6 ps ahead of the registers' mean. The memories' hold
+holds at every input (worst +23.8 ps at FF against their 50 ps requirement, from
+the typical-only view), so the plan's 60 ps floor, not a timing check, is what
+fails. It stands in ``signoff/pending`` as ``memory_clock_advance``. A fix is a
+stronger driver for that tap, or the first transpose on an earlier tap, in the
+tree step; it needs a new run from the clock tree on and was not made.
