@@ -43,8 +43,8 @@ was worked into the specification in the same way.
      - high
      - M7 straps join M6 and M8, with via cut pitches that meet the spacing rules.
      - ``check_power_grid`` in the CI flow run; sign-off grid and ir with 3 and
-       1.5 mW macros (runs ``release-full`` and ``release-short``: grid passes,
-       drop 1.57% and 1.55%).
+       1.5 mW macros (run ``release-1.0``: grid passes, drop 1.61% and
+       1.66%).
    * - R4
      - After reset the mask memories hold random words, so a tile with no mask
        loaded has no defined output.
@@ -62,7 +62,7 @@ was worked into the specification in the same way.
      - The bench checks ``out_valid`` low from reset to the first phase in every
        run, also in gate-level runs from random starts (sign-off gatesim on the
        synthesized and final netlists from three random starts and all ones,
-       runs ``release-full`` and ``release-short``).
+       run ``release-1.0``, both outlines).
    * - R6
      - With the reset pipelined, a tile start in the first cycle after reset reaches
        framing still in reset, and its samples then arrive outside any tile.
@@ -86,24 +86,24 @@ was worked into the specification in the same way.
      - medium
      - Advance of at least 60 ps at the fast corner.
      - Hold report at FF on every macro input after the clock tree; sign-off hold in
-       both modes (runs ``release-full`` and ``release-short``: 1,307 timed
-       macro inputs, none below zero).
+       both modes (run ``release-1.0``: 1,307 timed macro inputs, none below
+       zero; the full outline's first transpose has 54.6 ps of advance at FF,
+       short of the 60 ps floor, and stands in the pending list).
    * - R9
      - An outline sized before the word width is chosen starts away from 50%
        utilization.
      - medium
      - Both outlines are sized at RTL freeze from the frozen scan netlist.
      - Floorplan check of utilization against 50%, and of the short outline
-       against 55% (in CI; runs ``release-full``: 49.8%, ``release-short``:
-       55.05%).
+       against 55% (in CI; run ``release-1.0``: 49.98% and 55.21%).
    * - R10
      - With ``scan_en`` held at 1 no edge passes the clock gates, so shift-mode hold
        is never repaired in the flow.
      - medium
      - The flow repairs with an SDC that leaves ``scan_en`` free; the mode SDCs are
        for sign-off.
-     - Sign-off hold in mode ``shift`` at the fast corner (runs ``release-full``
-       and ``release-short``).
+     - Sign-off hold in mode ``shift`` at the fast corner (run ``release-1.0``,
+       both outlines).
    * - S1
      - Packets had no start marker. A reset while the engine sends a mask packet, or
        a packet that starts in a tile's last cycle, makes a payload word the next

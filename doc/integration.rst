@@ -9,11 +9,9 @@ encoder*.
 
 The block comes in two outlines from the same frozen netlist: the full outline
 (204.768 x 129.600 um) and the short one (204.768 x 117.720 um), which gives a
-strip of the north edge to the eye-tracking accelerator. Unless a table says
-otherwise, figures for the full outline come from the views of the third
-full-size routed run and figures for the short outline from those of the
-release-short run. A newer run replaces both, so every figure here belongs to
-the database it names.
+strip of the north edge to the eye-tracking accelerator. Figures here come from
+the views of both outlines made in run ``release-1.0`` (``runs/release-1.0.rst``),
+and ``make handoff-check`` passed on them.
 
 Hand-off views
 --------------
@@ -96,7 +94,7 @@ Both modes are timed with propagated clocks, 27 ps of setup and 8 ps of hold
 uncertainty, so the chip's clock should reach the pin with no more skew than that
 budget assumes.
 
-The block's registers see the clock 275 to 283 ps (SS) after it reaches the pin.
+The block's registers see the clock about 275 ps (SS) after it reaches the pin.
 The chip's tree must deliver ``clk`` to the block's pin that much earlier than to
 its own registers that exchange data with the block, so that both sides count the
 port budgets from the same edge. The mean arrival is the one that sign-off uses
@@ -114,24 +112,24 @@ registers on purpose) and the latest register, without derates.
      - Model, latest register
    * - full
      - SS
-     - 274.9
-     - 105.9
-     - 291.3
+     - 274.7
+     - 103.1
+     - 292.4
    * - full
      - FF
-     - 165.1
-     - 67.2
-     - 183.6
+     - 165.9
+     - 65.1
+     - 181.3
    * - short
      - SS
-     - 282.8
-     - 102.8
-     - 301.9
+     - 274.9
+     - 101.5
+     - 289.1
    * - short
      - FF
-     - 169.9
-     - 64.1
-     - 184.6
+     - 165.3
+     - 63.7
+     - 180.4
 
 The mean arrivals come from the SDC writer's session with a ``BUFx4_ASAP7_75t_L``
 driving ``clk``, and the model's arcs from the model writer's session with an
@@ -197,28 +195,32 @@ register's late arrival for setup and its early arrival for hold, as sign-off do
      - FF
    * - full
      - ``func``
-     - ``u_fft_row_fwd/g_forward.u_span_16/delay_im[1][7]$_DFF_P_``
+     - ``u_fft_row_fwd/g_forward.u_twiddle_fine/cosine_held[5]$_DFF_P_``
      - 274.8
-     - 165.1
+     - 165.8
    * - full
      - ``shift``
-     - ``u_fft_col_inv/g_inverse.u_span_16/token_delay[0]$_SDFF_PP0_``
-     - 280.4
-     - 164.4
+     - ``u_fft_col_inv/g_inverse.u_span_8/token_delay[0]$_SDFF_PP0_``
+     - 277.6
+     - 162.8
    * - short
      - ``func``
-     - ``u_fft_col_inv/g_inverse.u_span_8/delay_im[1][18]$_DFF_P_``
-     - 283.0
-     - 169.7
+     - ``u_encode/re_1[12]$_DFF_P_``
+     - 274.9
+     - 165.3
    * - short
      - ``shift``
-     - ``u_fft_row_fwd/busy[3]$_SDFFE_PP0P_``
-     - 286.4
-     - 166.4
+     - ``u_fft_row_inv/g_inverse.u_twiddle_fine/token_delay[2]$_SDFF_PP0_``
+     - 283.2
+     - 166.6
 
-Read with ``dpac.v`` and ``dpac.spef`` in OpenSTA, the functional SDCs give the
-slack that sign-off reported on these databases: setup +35.5 ps at SS and hold
-+6.2 ps at FF for the full outline, and +47.0 and +4.3 ps for the short one.
+Read with ``dpac.v`` and ``dpac.spef`` in OpenSTA, the functional SDCs give setup
++20.5 ps at SS and hold +1.6 ps at FF for the full outline, and +25.6 and +2.7 ps
+for the short one. Sign-off, which extracts the layout itself, reads +33.7 and
++3.6 ps, and +29.0 and +3.9 ps. The hand-off SPEF is the flow's own extraction,
+which reads these paths more pessimistically. On the views of an earlier run the
+two agreed within 0.1 ps; why they part here was not traced, so the top should
+be signed off with the sign-off figures' margin in mind.
 
 Liberty models
 --------------
@@ -256,30 +258,30 @@ rest of the difference:
      - Clock to output, earliest
    * - full
      - SS
-     - -16.6 to -15.5
-     - -25.7 to -24.9
-     - -8.6 to -5.0
-     - +6.3 to +10.7
+     - -16.2 to -15.3
+     - -26.2 to -25.5
+     - -9.6 to -6.2
+     - +6.2 to +10.3
    * - full
      - FF
-     - -13.4 to -12.8
-     - -10.7 to -10.3
-     - -0.7 to +0.6
-     - +7.1 to +7.9
+     - -12.8 to -12.2
+     - -11.4 to -11.1
+     - -1.8 to -0.3
+     - +6.1 to +7.5
    * - short
      - SS
-     - -16.2 to -15.7
-     - -26.4 to -26.2
-     - -9.5 to -6.4
-     - +5.4 to +10.0
+     - -15.0 to -14.6
+     - -26.3 to -25.8
+     - -9.5 to -6.7
+     - +4.3 to +9.7
    * - short
      - FF
-     - -13.0 to -12.6
-     - -11.5 to -11.2
-     - -1.4 to -0.1
-     - +6.1 to +7.6
+     - -12.2 to -12.0
+     - -10.9 to -10.7
+     - -1.4 to -0.4
+     - +5.6 to +7.5
 
-Apart from the latest clock-to-output at FF, which lies within 1.4 ps, every
+Apart from the latest clock-to-output at FF, which lies within 1.8 ps, every
 entry errs in the optimistic direction. A chip that keeps the port budgets
 above is safe whatever the model says, because sign-off holds the block to those
 budgets with its own derates. A chip that relies on the models beyond the budgets
@@ -298,7 +300,7 @@ shape in both outlines, so the chip's routing to the block is the same for both.
 Signals use M1 to M7. M8 and M9 carry only power, and the M9 straps are the
 block's supply pins (``VDD`` and ``VSS``, 23 straps each). The chip's grid should
 connect to every M9 strap. The LEF obstructs every layer from the south edge up to
-the last shape of the block (127.463 um in the full outline and 115.691 um in the
+the last shape of the block (127.463 um in the full outline and 115.619 um in the
 short one), so the chip cannot route over the block.
 
 Power
@@ -306,9 +308,8 @@ Power
 
 The static IR drop inside the block stays within 3% of the supply at the
 workload's power, with each transpose macro counted at 3 mW and each mask macro at
-1.5 mW. Sign-off reads 121.5 mW on the workload at TT with 1.57% of drop for the
-full outline (run ``release-full``, the same on its third run) and 121.9 mW with
-1.55% for the short one (run ``release-short``). The chip's own grid adds its drop on top, so the chip's
+1.5 mW. Sign-off reads 121.7 mW on the workload at TT with 1.61% of drop for the
+full outline and 122.0 mW with 1.66% for the short one (run ``release-1.0``). The chip's own grid adds its drop on top, so the chip's
 share of the supply budget must leave room for the block's.
 
 Scan

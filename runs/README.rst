@@ -105,6 +105,14 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 router, 0 deck
      - 9,429
+   * - ``release-1.0``
+     - short outline: ECO flow to GDS, ``make signoff-short`` (PASS)
+     - +29.0
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,439
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 

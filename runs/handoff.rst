@@ -254,3 +254,11 @@ Not checked
   level. Its memory cells are empty.
 * The netlist was not simulated from the hand-off folder, and no model of the
   shift mode or of the TT corner was written. The models have no power data.
+
+Release 1.0
+-----------
+
+The same targets ran on the final databases of run ``release-1.0``, whose record
+gives their results: ``make handoff-check`` passed with 0 failures, the check's
+bad inputs failed as they must, and the model-against-flat differences moved by
+at most 1.5 ps from the table above. *Integration notes* carry that run's figures.

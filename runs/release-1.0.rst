@@ -195,3 +195,117 @@ the typical-only view), so the plan's 60 ps floor, not a timing check, is what
 fails. It stands in ``signoff/pending`` as ``memory_clock_advance``. A fix is a
 stronger driver for that tap, or the first transpose on an earlier tap, in the
 tree step; it needs a new run from the clock tree on and was not made.
+
+Short outline
+-------------
+
+``make eco-short-final`` started in the same clone once the full outline's
+globally placed database existed (its frozen start), beside the full outline's
+final stage and sign-off, and took 116 minutes to GDS. Its global placement hook
+built the scan-enable tree again for the short core (256 leaves of 31 to 32
+loads). Its ECO stage found one net over the slew limit at FF, a twiddle net of
+69 loads, and split it::
+
+    [INFO FLW-0977] fast: 12 pins over the slew limit (worst 326.27 ps at u_fft_col_inv/g_inverse.u_twiddle_fine/_08696_/A, limit 320.00 ps), 0 over the capacitance limit; setup WNS 376.4 ps, hold WNS 2.7 ps.
+    [INFO FLW-0987] Net net12758 split into 34 and 35 loads.
+    [INFO FLW-0988] 2 buffers added, 3 nets to route: net12758, eco_net16030, u_fft_col_inv/g_inverse.u_twiddle_fine/eco_net16031.
+    [INFO FLW-0999] Routing window (142 82) (169 102) um: 2663 nets and 4674 cells kept, 67433 nets and 69306 cells left out.
+    [INFO FLW-0977] fast: 0 pins over the slew limit (worst 263.39 ps at u_encode/_09233_/B, limit 320.00 ps), 0 over the capacitance limit; setup WNS 390.2 ps, hold WNS 2.7 ps.
+
+This was the ECO stage's first use in a closing run. Its window check names four
+new router-rule markers, all on one of the new nets::
+
+    [INFO FLW-1002] Router rule markers in the window: 19 before the ECO, 23 after it, 4 new, 4 of them on changed nets or new cells.
+    [INFO FLW-1003] New marker Lef58SpacingEndOfLine (net:u_fft_col_inv/g_inverse.u_twiddle_fine/eco_net16031) at (162.9290, 87.7920) - (162.9610, 87.8160) on Layer M4.
+    [WARNING FLW-1001] Nets changed in the routing window but reaching beyond it, kept as they were: clknet_0_u_encode\/gated_clk.
+
+Sign-off's routing rule check (0 violations) and its DRC deck (0 markers) pass
+on the same layout, so the markers are the router's own end-of-line rules, which
+neither sign-off check applies. They are left as they are and listed here: the
+stage warns but does not fail on them, and the merge keeps the old wires of a net
+that the window route changed beyond the window, which is the likely cause.
+
+The command's verdict on ``make signoff-short`` (commit 2666cd2)::
+
+    SIGNOFF PASS dpac-short: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release-short``
+     - ``release-1.0``
+   * - Setup WNS, func, SS
+     - +47.0 ps
+     - +29.0 ps
+   * - Hold WNS at FF, both modes; at SS
+     - +4.3 ps; +21.0 ps
+     - +3.9 ps; +14.3 ps
+   * - Memory clock advance at FF, smallest
+     - 62.0 ps
+     - 78.5 ps
+   * - Worst signal slew (SS)
+     - met
+     - 232.3 ps
+   * - Clock skew, clock slew, port skew (SS)
+     - 63.5, 47.6, 39.7 ps
+     - 50.1, 38.1, 25.9 ps
+   * - Frozen ports, logic and pins against the full outline's final database
+     - 0 changes
+     - 0 changes
+   * - Placed cells, cell area, utilization after repair
+     - 9,385 um2
+     - 70,016, 9,439 um2, 56.7%
+   * - Scan netlist at floorplan over the short core
+     - 55.05%
+     - 55.21%
+   * - Router and deck DRC, LVS; IR drop; power
+     - 0, 0, pass; 1.55%; 121.9 mW
+     - 0, 0, pass; 1.66%; 122.0 mW
+
+Five worst setup endpoints, mode ``func`` at SS: ``u_band_limit/im_low_3[16]``
++29.0 ps, ``re_low_3[16]`` +37.0, ``re_low_3[15]`` +39.7, ``im_low_3[14]`` +44.0
+and ``re_low_3[13]`` +45.4 ps, all D pins of the band-limit multiply's third
+stage, as in the full outline. Five worst hold endpoints at FF, the same in both
+modes: ``u_fft_row_fwd/g_forward.u_twiddle_fine/token_delay[0]`` SI +3.9 ps,
+``u_fft_row_fwd/g_forward.u_twiddle_coarse/token_delay[2]`` SI +5.1,
+``u_fft_col_fwd/g_forward.u_span_4/token_delay[4]`` SI +5.7,
+``u_fft_row_fwd/g_forward.u_span_16/token_delay[0]`` SI +5.9 and
+``u_fft_col_fwd/g_forward.u_span_16/delay_re[10][3]`` SI from ``scan_in[7]``
++6.3 ps. These are scan hops, which the flow repaired to its 10 ps margin on its
+own extraction. Hold at FF stays thin (+3.9 against +4.3 ps before) and was not
+improved; the memory clock advance is kept (78.5 ps against 62.0).
+
+The project's own checks on the short outline pass: utilization 55.21% over the
+short core, scan shift along the full outline's chain list (16 chains, 7,940
+registers), the reset simulation, and the clock report (no memory below 60 ps of
+advance; scan-enable slew at most 166.5 ps at SS).
+
+Hand-off views
+--------------
+
+``make flow-handoff`` (8 minutes) and ``make eco-short-handoff`` (8 minutes) wrote
+the views of both outlines, and ``make handoff-check`` passed on them
+(``HANDOFF PASS: 0 failures``, 3 minutes): OpenSTA read both Liberty models, and
+the netlist with the SPEF and each mode's SDC at each corner, without a warning;
+KLayout read both GDS files; the 73 signal pins have the same layer and shape in
+both outlines. ``make handoff-check-test`` failed on each of its bad inputs as it
+must, and ``make handoff-compare`` (4 minutes) gave the model-against-flat table
+in *Integration notes*, within 1.5 ps of the earlier run's figures. The
+hand-off SDCs read the flow's SPEF at setup +20.5 ps and hold +1.6 ps (full
+outline), against sign-off's +33.7 and +3.6 ps on its own extraction; on the
+earlier run's views the two had agreed, and the cause of the difference was not
+traced.
+
+What was not run or stays open
+------------------------------
+
+* The memory clock advance of the first transpose in the full outline (above),
+  in ``signoff/pending``.
+* The ECO stage's four end-of-line markers in the short outline (above).
+* Hold at FF is +3.6 and +3.9 ps. It meets the limit and was not improved.
+* Memory timing, power, IR drop and clock advance rest on the memories'
+  typical-only views and are estimates.
+* The short outline's flow began at commit 4ba641c, whose flow files equal
+  7b79b7a's for every stage up to detailed routing; its ECO stage ran with
+  7b79b7a's scripts, which the clone held by then.
