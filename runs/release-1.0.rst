@@ -47,6 +47,22 @@ was over a limit; commit 7b79b7a made it ``exit`` and the stage then passed.
      - 7b79b7a
      - 8 min
      - views in ``build/handoff``
+   * - ``make eco-short-final`` (short outline to GDS)
+     - 4ba641c, then 7b79b7a
+     - 116 min
+     - one net split by the ECO stage
+   * - ``make signoff-short``
+     - 2666cd2
+     - 23 min, own checks and sign-off
+     - own checks pass; SIGNOFF PASS, 29 checks
+   * - ``make eco-short-handoff``, ``handoff-check``, ``-test``, ``handoff-compare``
+     - 2666cd2
+     - 8, 3, 3 and 4 min
+     - HANDOFF PASS
+   * - ``make release-full``, ``make release-short``
+     - 2666cd2
+     - 20 and 18 min
+     - SIGNOFF PASS, 29 and 30 checks
 
 The ``make signoff`` invocation was first given ``--release`` as well, and the
 command refused it after the project's own checks had run::
@@ -296,6 +312,16 @@ hand-off SDCs read the flow's SPEF at setup +20.5 ps and hold +1.6 ps (full
 outline), against sign-off's +33.7 and +3.6 ps on its own extraction; on the
 earlier run's views the two had agreed, and the cause of the difference was not
 traced.
+
+Release bars
+------------
+
+``make release-full`` and ``make release-short`` ran the command with
+``--release`` at commit 2666cd2, each in a run of its own after the recorded one
+(20 and 18 minutes), and compared the figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS dpac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpac-short: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 What was not run or stays open
 ------------------------------
