@@ -138,7 +138,7 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 9,529
    * - ``ci-time``
-     - CI on a clean clone, layout checks side by side (27.6 min under load)
+     - CI on clean clones, layout checks side by side (27.6 and 20.7 min under load)
      - 
      - 
      - 
