@@ -12,7 +12,7 @@ flow-cts: $(FLOW_FRONT)
 	$(FLOW_STAGE) cts $(FLOW_STAMPS) \
 	  --inputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk flow/cts.mk \
 	    flow/scripts/set_rc.tcl flow/scripts/cts_arrival.tcl flow/scripts/cts_detach_memories.tcl \
-	    flow/scripts/cts_memory_tap.tcl \
+	    flow/scripts/cts_memory_tap.tcl flow/scripts/clock_rc.tcl \
 	  --outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-4_1_cts do-4_cts"
 

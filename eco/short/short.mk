@@ -47,7 +47,7 @@ eco-short-cts: eco-short-place
 	$(FLOW_STAGE) cts $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/3_place.odb $(ECO_SHORT_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk \
 	    flow/cts.mk flow/scripts/set_rc.tcl flow/scripts/cts_arrival.tcl \
-	    flow/scripts/cts_detach_memories.tcl flow/scripts/cts_memory_tap.tcl \
+	    flow/scripts/cts_detach_memories.tcl flow/scripts/cts_memory_tap.tcl flow/scripts/clock_rc.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/4_cts.odb $(ECO_SHORT_RESULTS)/4_cts.sdc \
 	  -- "$(ECO_SHORT_ORFS) do-4_1_cts do-4_cts"
 

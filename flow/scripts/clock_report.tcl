@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 # Parasitics as the stage has them
 switch -glob $stage {
   3_* - 4_* {
-    set_wire_rc -clock -layer M5
+    source [file join [file dirname [info script]] clock_rc.tcl]
     estimate_parasitics -placement
   }
   5_1_grt {

@@ -1,15 +1,22 @@
 # Memory clocks on an early tap of the register tree, then timing repair
 
 source [file join [file dirname [info script]] cts_arrival.tcl]
+source [file join [file dirname [info script]] clock_rc.tcl]
 
 set block [ord::get_db_block]
 set root [[$block findBTerm clk] getNet]
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
 # Memories are clocked at least 60 ps ahead of the registers at FF, for their
-# 50 ps hold at every corner. We stop 15 ps above that for the changes that
-# repair and routing bring.
-set advance_target 75.0
+# 50 ps hold at every corner. The walk stops 6 ps above that, the largest
+# error of this estimate against the routed block's extraction.
+set advance_target 66.0
+
+# Memory clock drivers, smallest first. Each memory gets the smallest one
+# whose slew at its clock pins stays under the target at SS, or the largest,
+# so that the memory's arrival depends little on the wire behind it.
+set driver_masters {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set driver_slew_target 35.0
 
 proc pin_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -86,7 +93,46 @@ dict for {inst_name iterms} $memory_pins {
   }
   [$driver findITerm A] connect $root
   dict lappend group_drivers [lindex [split $inst_name /] 0] $driver
+  dict set memory_driver $inst_name $driver
   lappend drivers $driver
+}
+
+# The walk measures the propagated tree
+set_propagated_clock [all_clocks]
+
+proc worst_pin_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Driver sizes, one step up at a time for every memory still over the target
+set sizing [dict keys $memory_pins]
+foreach master_name [lrange $driver_masters 1 end] {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set larger {}
+  foreach inst_name $sizing {
+    if {[worst_pin_slew [dict get $memory_pins $inst_name]] > $driver_slew_target} {
+      lappend larger $inst_name
+    }
+  }
+  if {[llength $larger] == 0} break
+  set master [[ord::get_db] findMaster $master_name]
+  foreach inst_name $larger {
+    [dict get $memory_driver $inst_name] swapMaster $master
+  }
+  set sizing $larger
+}
+estimate_parasitics -placement
+sta::worst_slack -max
+dict for {inst_name iterms} $memory_pins {
+  set driver [dict get $memory_driver $inst_name]
+  utl::info FLW 976 "Memory clock driver of $inst_name: [[$driver getMaster] getName],\
+    slew [format %.1f [worst_pin_slew $iterms]] ps."
 }
 
 set taps {}
@@ -118,8 +164,20 @@ proc memory_advances {groups} {
   return $result
 }
 
+proc step_up {group} {
+  upvar taps taps passed passed group_drivers group_drivers
+  set path [lrange [dict get $passed $group] 0 end-1]
+  dict set passed $group $path
+  dict set taps $group [lindex $path end]
+  hang [dict get $group_drivers $group] [lindex $path end]
+}
+
 # Each group walks down the tree towards its memories, one level at a time,
-# for as long as the advance at FF stays above the target
+# for as long as the advance at FF stays above the target. Each group keeps
+# the taps it passed, so that it can go back up.
+dict for {group tap} $taps {
+  dict set passed $group [list $tap]
+}
 set walking [dict keys $groups]
 while {[llength $walking] > 0} {
   set moved {}
@@ -135,8 +193,8 @@ while {[llength $walking] > 0} {
     }
     if {$nearest eq {}} continue
     hang [dict get $group_drivers $group] $next
-    dict set previous $group [dict get $taps $group]
     dict set taps $group $next
+    dict lappend passed $group $next
     lappend moved $group
   }
   if {[llength $moved] == 0} break
@@ -148,16 +206,8 @@ while {[llength $walking] > 0} {
       lappend walking $group
       continue
     }
-    hang [dict get $group_drivers $group] [dict get $previous $group]
-    dict set taps $group [dict get $previous $group]
+    step_up $group
   }
-}
-
-set measured [memory_advances $groups]
-dict for {group tap} $taps {
-  utl::info FLW 973 "Memory clock $group: tap [$tap getName],\
-    advance [format %.1f [lindex [dict get $measured $group slow] 1]] ps at SS,\
-    [format %.1f [lindex [dict get $measured $group fast] 1]] ps at FF."
 }
 
 # Port budgets and repair against the built tree
@@ -168,6 +218,30 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Repair and legalization move the cells around the taps, so the advance is
+# measured again, and a group under the target goes back up the tree
+while {1} {
+  set measured [memory_advances $groups]
+  set short {}
+  dict for {group tap} $taps {
+    if {[lindex [dict get $measured $group fast] 1] < $advance_target
+        && [llength [dict get $passed $group]] > 1} {
+      lappend short $group
+    }
+  }
+  if {[llength $short] == 0} break
+  foreach group $short {
+    utl::info FLW 977 "Memory clock $group: [format %.1f [lindex [dict get $measured $group fast] 1]] ps\
+      at FF after repair, one level up from [[dict get $taps $group] getName]."
+    step_up $group
+  }
+}
+dict for {group tap} $taps {
+  utl::info FLW 973 "Memory clock $group: tap [$tap getName],\
+    advance [format %.1f [lindex [dict get $measured $group slow] 1]] ps at SS,\
+    [format %.1f [lindex [dict get $measured $group fast] 1]] ps at FF."
+}
 estimate_parasitics -placement
 
 foreach corner $::env(CORNERS) {

@@ -139,11 +139,11 @@ dict for {name entry} $sample {
 }
 
 # Estimates replace the SPEF's parasitics. The tree stage estimates clock
-# wires on M5 (set_wire_rc -clock -layer M5), the other stages as set_rc.tcl.
+# wires with clock_rc.tcl, the other stages as set_rc.tcl.
 estimate_parasitics -placement
 measure placement
 
-set_wire_rc -clock -layer M5
+source [file join $script_dir clock_rc.tcl]
 estimate_parasitics -placement
 measure tree
 source $::env(LAYER_PARASITICS_FILE)
