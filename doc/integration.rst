@@ -43,7 +43,8 @@ describe one routed layout. No view is kept in the repository.
      - ``write_verilog -remove_cells`` with the kit's physical-only cells
    * - ``dpac.spef``
      - the flow's extracted parasitics, one set for both corners
-     - copied
+     - copied from the final report, which extracts with sign-off's cut
+       resistances
    * - ``dpac_func.sdc``, ``dpac_shift.sdc``
      - the constraints of each mode, with every port delay written as a number
      - ``flow/scripts/handoff_sdc.tcl``, from the repository's constraints read
@@ -214,13 +215,22 @@ register's late arrival for setup and its early arrival for hold, as sign-off do
      - 283.2
      - 166.6
 
-Read with ``dpac.v`` and ``dpac.spef`` in OpenSTA, the functional SDCs give setup
-+20.5 ps at SS and hold +1.6 ps at FF for the full outline, and +25.6 and +2.7 ps
-for the short one. Sign-off, which extracts the layout itself, reads +33.7 and
-+3.6 ps, and +29.0 and +3.9 ps. The hand-off SPEF is the flow's own extraction,
-which reads these paths more pessimistically. On the views of an earlier run the
-two agreed within 0.1 ps; why they part here was not traced, so the top should
-be signed off with the sign-off figures' margin in mind.
+The chip will time the block flat with ``dpac.v`` and ``dpac.spef``, so the
+hand-off SPEF must time it as sign-off does. It is the flow's own extraction of
+the final database, made with the kit's rules and the cut resistances that
+sign-off's extraction uses (``flow/scripts/extraction_rc.tcl``). The flow's
+layer settings double the V1 and V2 resistance for the estimates before routing,
+and the views of release 1.0 were extracted with that doubling. Read with their
+functional SDCs, they give setup +20.5 ps at SS and hold +1.6 ps at FF for the
+full outline, and +25.6 and +2.7 ps for the short one, where sign-off reads
++33.7 and +3.6 ps, and +29.0 and +3.9 ps. Those views are therefore pessimistic
+by up to 13 ps. Extracted again with sign-off's values, the flow's SPEF equals
+sign-off's extraction on every net of both outlines, and the same SDCs read
+setup +33.7 ps at SS and hold +2.4 ps at FF for the full outline, and +29.0 and
++3.9 ps for the short one (run ``spef-correlation``). The full outline's hold
+figure stays 1.2 ps below sign-off's because its SDC counts the port delays
+from one register for both corners, while sign-off takes the register nearest
+the mean at each corner. The next views will carry the new extraction.
 
 Liberty models
 --------------

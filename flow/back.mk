@@ -72,7 +72,7 @@ flow-eco: flow-route
 flow-final: flow-eco
 	$(FLOW_STAGE) final $(FLOW_STAMPS) \
 	  --inputs $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/final.mk \
-	    flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
+	    flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/final_corners.tcl \
 	  --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
 	  -- "cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb && \
 	    $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"

@@ -153,6 +153,14 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 
      - 
+   * - ``spef-correlation``
+     - final report's extraction on copies of release 1.0's databases, hand-off SDCs
+     - +33.7; +29.0 (short)
+     - 0
+     - +2.4; +3.9 (short, FF)
+     - 
+     - 
+     - 
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and

@@ -310,8 +310,8 @@ must, and ``make handoff-compare`` (4 minutes) gave the model-against-flat table
 in *Integration notes*, within 1.5 ps of the earlier run's figures. The
 hand-off SDCs read the flow's SPEF at setup +20.5 ps and hold +1.6 ps (full
 outline), against sign-off's +33.7 and +3.6 ps on its own extraction; on the
-earlier run's views the two had agreed, and the cause of the difference was not
-traced.
+earlier run's views the two had agreed. Run ``spef-correlation`` later traced the
+difference to the doubled V1 and V2 resistance in the flow's extraction.
 
 Release bars
 ------------

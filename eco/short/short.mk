@@ -74,7 +74,7 @@ eco-short-eco: eco-short-route
 eco-short-final: eco-short-eco
 	$(FLOW_STAGE) final $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/5_eco.odb $(ECO_SHORT_RESULTS)/5_route.sdc flow/config.mk \
-	    flow/final.mk flow/scripts/set_rc.tcl flow/scripts/final_corners.tcl \
+	    flow/final.mk flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/final_corners.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/6_final.odb $(ECO_SHORT_RESULTS)/6_final.gds \
 	  -- "cp $(ECO_SHORT_RESULTS)/5_eco.odb $(ECO_SHORT_RESULTS)/6_1_fill.odb && \
 	    $(ECO_SHORT_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
