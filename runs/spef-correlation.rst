@@ -38,9 +38,12 @@ layer and its wire by layer from ``6_final.def``. On the whole block, every one
 of the 69,922 nets has less resistance in sign-off's SPEF (18.88 MOhm in all,
 against 29.36), and the capacitance of no net differs by more than 0.08 fF. On
 all but 29 nets the difference is exactly 17.2 ohm times the net's V1 and V2
-vias. The other 29 are scan-enable nets on which the DEF lists one via more
-than the extractor uses, so the difference is one cut short of the count.
-Nothing else differs between the two extractions.
+vias. The other 29, all but two of them scan-enable nets, differ from that by
+1 to 23 ohm either way (on 14 of them by exactly one via). We take these to be
+nets that the extractor splits into resistors differently at the two values,
+but did not trace them. Nothing but the cut values differs between the two
+extraction scripts, and after the change the two SPEF files are identical on
+these nets too.
 
 The worst setup path at SS runs inside ``u_band_limit`` from
 ``gain_2[3]$_SDFF_PN0_`` to ``re_low_3[16]$_DFF_P_``, the same path with both
