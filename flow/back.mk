@@ -36,19 +36,24 @@ flow-route: flow-global-route
 # limit on the extracted wires, in the functional mode at each corner, are split
 # and routed again. Extraction has a session of its own, before and after the
 # change, since it rewrites the wires of the database that it reads. The new
-# wires are routed in a cut-down copy, merged back and checked against the
-# router's rules in the whole block. With no net over a limit, 5_eco.odb is a
-# copy of 5_route.odb.
+# wires are routed in a cut-down copy in which every net that reaches beyond
+# the window is held as it was, merged back whole and checked against the
+# router's rules in the whole block. The stage fails on a new marker on a
+# changed net or new cell, and on a changed net that the window route did not
+# give all its wires. With no net over a limit, 5_eco.odb is a copy of
+# 5_route.odb.
 FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_common.sdc flow/config.mk flow/route.mk \
-  flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl flow/scripts/extract_limits.tcl \
-  flow/scripts/route_eco.tcl flow/scripts/merge_eco.tcl flow/scripts/check_window.tcl
+  flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/route_layers.tcl \
+  flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/merge_eco.tcl \
+  flow/scripts/check_window.tcl
 FLOW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
+FLOW_ECO_ROUTE_ITERATIONS = 8
 
 # $(call flow_eco_steps,ORFS make command)
 flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=5_route.spef \
 	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
 	RUN_LOG_NAME_STEM=5_eco_1_extract && \
-	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) $(1) run \
+	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) $(1) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_eco_2_route && \
 	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/merge_eco.tcl \
 	RUN_LOG_NAME_STEM=5_eco_3_merge && \
@@ -66,6 +71,24 @@ flow-eco: flow-route
 	  --inputs $(FLOW_RESULTS)/5_route.odb $(FLOW_ECO_INPUTS) \
 	  --outputs $(FLOW_RESULTS)/5_eco.odb \
 	  -- "$(call flow_eco_steps,$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)')"
+
+# The window check after the ECO must fail on a result with a changed net
+# shorted to its neighbour and a net across the window edge changed outside
+# the window route. It needs a stage that changed something.
+FLOW_ECO_BAD = $(FLOW_RESULTS)/5_eco_bad
+.PHONY: flow-eco-test
+flow-eco-test: flow-eco
+	test -s $(FLOW_RESULTS)/5_eco_nets.txt || \
+	  { echo "the ECO stage in $(FLOW_RESULTS) changed nothing, so its window check cannot be tested there"; exit 1; }
+	ECO_ODB_GOOD=$(FLOW_RESULTS)/5_eco.odb ECO_WINDOW=$(FLOW_RESULTS)/5_eco_window.txt ECO_ODB_BAD=$(FLOW_ECO_BAD).odb \
+	  $(FLOW_OPENROAD) tests/cases/eco_window_bad.tcl > $(FLOW_ECO_BAD)_edit.log
+	! ECO_NETS=5_eco_nets.txt ECO_ODB=5_eco_bad.odb ECO_DRC=5_eco_window_bad.rpt \
+	  ECO_DRC_BEFORE=5_eco_window_before.rpt $(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_window_bad > $(FLOW_ECO_BAD).log 2>&1
+	for rule in $$(sed -n 's/^# rules: //p' tests/cases/eco_window_bad.tcl); do \
+	  grep -q "$$rule" $(FLOW_ECO_BAD).log || { echo "check_window.tcl missed $$rule"; exit 1; }; \
+	done
+	echo "the window check failed on the bad ECO result as it must"
 
 # Final report at each corner on a new extraction, and GDS. The platform has
 # no density fill, so the ECO's database is the filled one.

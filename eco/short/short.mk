@@ -71,6 +71,12 @@ eco-short-eco: eco-short-route
 	  --outputs $(ECO_SHORT_RESULTS)/5_eco.odb \
 	  -- "$(call flow_eco_steps,$(ECO_SHORT_ORFS))"
 
+# The ECO's window check on a bad result (flow-eco-test) in this outline,
+# whose release database had a net to split
+.PHONY: eco-short-eco-test
+eco-short-eco-test: eco-short-eco
+	$(MAKE) --no-print-directory -o flow-eco flow-eco-test FLOW_WORK=$(ECO_SHORT_WORK)
+
 eco-short-final: eco-short-eco
 	$(FLOW_STAGE) final $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/5_eco.odb $(ECO_SHORT_RESULTS)/5_route.sdc flow/config.mk \

@@ -84,7 +84,39 @@ if {[info exists ::env(ECO_DRC_BEFORE)]} {
   foreach marker $new {
     utl::info FLW 1003 "New marker [lindex $marker 0] ([lindex $marker 1]) at [lindex $marker 2]."
   }
+
+  # Every net with other wires than in the routed block must carry exactly
+  # the wires of the window route, which held whole every net that it changed
+  set window_db [odb::dbDatabase_create]
+  odb::read_db $window_db $::env(RESULTS_DIR)/5_eco_window.odb
+  set window_block [[$window_db getChip] getBlock]
+  set changed 0
+  set mixed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set routed [$routed_block findNet [$net getName]]
+    set wire [wire_data [$net getWire]]
+    if {$routed ne "NULL" && [wire_data [$routed getWire]] eq $wire} {
+      continue
+    }
+    incr changed
+    set source [$window_block findNet [$net getName]]
+    if {$source eq "NULL" || [$source isSpecial] || [wire_data [$source getWire]] ne $wire} {
+      lappend mixed [$net getName]
+    }
+  }
+  utl::info FLW 1005 "$changed nets with other wires than in the routed block,\
+    [llength $mixed] of them not as the window route left them."
+
+  if {[llength $mixed]} {
+    utl::warn FLW 1006 "Nets changed outside the window route: [join $mixed {, }]."
+  }
   if {[llength $eco]} {
     utl::warn FLW 1004 "[llength $eco] router rule markers on the ECO's nets or cells, see $report."
+  }
+  if {[llength $mixed] || [llength $eco]} {
+    utl::error FLW 1007 "The ECO's wires fail the window check."
   }
 }

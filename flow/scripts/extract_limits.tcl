@@ -9,6 +9,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # detailed route on such a database routes most of the design again, so this
 # session writes the SPEF and the list of failing nets, never the database.
 define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] extraction_rc.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 

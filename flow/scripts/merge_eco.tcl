@@ -27,25 +27,13 @@ proc wire_data {wire} {
 
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt]
 lassign [gets $file] xmin ymin xmax ymax
-set changed [gets $file]
 close $file
-proc inside_window {net} {
-  global xmin ymin xmax ymax
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {[$box xMin] < $xmin || [$box yMin] < $ymin || [$box xMax] > $xmax || [$box yMax] > $ymax} {
-      return 0
-    }
-  }
-  return 1
-}
 
-# The window holds only part of a net that reaches beyond it, so such a
-# net's new wires may cross cells and wires that were left out. They are
-# not taken, and the check against the block below tells whether the
-# changed nets still clear them.
+# Every net that the window route changed is taken whole. Nets that reach
+# beyond the window were held as special wires there, so none of them can
+# have changed, and a new wire outside the window stops the stage.
 set merged {}
-set refused {}
+set beyond {}
 foreach source [$window_block getNets] {
   if {[$source isSpecial] || [$source getWire] eq "NULL"} {
     continue
@@ -54,9 +42,22 @@ foreach source [$window_block getNets] {
   if {[wire_data [$source getWire]] eq [wire_data [$net getWire]]} {
     continue
   }
-  if {[$net getName] ni $changed && ![inside_window $net]} {
-    lappend refused [$net getName]
-    continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin [$source getWire]
+  set outside 0
+  while {!$outside && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape xMin] < $xmin || [$shape yMin] < $ymin || [$shape xMax] > $xmax || [$shape yMax] > $ymax} {
+        set outside 1
+        break
+      }
+    }
+  }
+  if {$outside} {
+    lappend beyond [$net getName]
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -64,10 +65,13 @@ foreach source [$window_block getNets] {
   [odb::dbWire_create $net] append [$source getWire]
   lappend merged [$net getName]
 }
-utl::info FLW 1000 "Wires of [llength $merged] nets taken from the routing window: [join $merged {, }]."
-if {[llength $refused]} {
-  utl::warn FLW 1001 "Nets changed in the routing window but reaching beyond it, kept as they were:\
-    [join $refused {, }]."
+set shown [lrange $merged 0 11]
+if {[llength $merged] > 12} {
+  lappend shown ...
+}
+utl::info FLW 1000 "Wires of [llength $merged] nets taken from the routing window: [join $shown {, }]."
+if {[llength $beyond]} {
+  utl::error FLW 1001 "Nets routed beyond the window: [join $beyond {, }]."
 }
 
 filler_placement $::env(FILL_CELLS)
