@@ -339,6 +339,19 @@ advance of at least 60 ps at the fast corner (about 100 ps at the slow corner),
 made of buffer delay, rather than adding hold buffers to some 1,370 macro inputs.
 The write paths keep about 730 ps for setup with that advance.
 
+The memories' clock pins are taken off the tree before it is built. Each memory
+then gets its own driver beside its clock pins, the smallest of ``BUFx12``,
+``BUFx16f`` and ``BUFx24`` that brings the slew at its pins under 35 ps at SS, or
+the largest. A transpose's macro has two clock pins and stays at about 40 ps with
+the largest. The drivers of one unit share a tap on the register tree. Starting
+at the root, each unit's tap moves one level down towards its memories for as
+long as the advance at FF stays at 66 ps or more, and the advance is measured
+again after timing repair and legalization, where a unit under 66 ps goes back up
+one level. The 6 ps above the floor is the largest difference that we measured
+between this estimate and the routed block's extraction, per memory. The estimate
+uses its own clock wire RC (26.4 ohm and 0.114 fF per um), which is what the
+tree's long nets on M5 and M6 extract at.
+
 Floorplan
 ---------
 
