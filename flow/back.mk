@@ -93,28 +93,49 @@ flow-rc-correlation:
 	  NUM_CORES=4 CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_correlation.tcl \
 	  RUN_LOG_NAME_STEM=$(RC_CORRELATION_NAME)
 
-# Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC by mode, and a Liberty
-# model a corner. Each corner's model is written in a session of its own, since
-# with both corners loaded the fast model takes the slow clock-to-output delays.
-# The SDC of each mode is written with both corners loaded, so that its
-# reference register lies near the mean clock arrival at both.
+# Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC by mode, and the
+# Liberty models of each mode and corner. Every view of an outline reads the
+# parasitics of HANDOFF_SPEF, which is also the hand-off SPEF. Each corner's
+# models are written in a session with only that corner loaded, since with
+# both corners loaded the fast model takes slow delays. The SDC of each mode is
+# written with both corners loaded, so that its reference register lies near
+# the mean clock arrival at both. The two modes' models of a corner are made
+# side by side, each in a session of two threads, and their logs are
+# handoff_model_MODE_CORNER.log and handoff_model_fit_MODE_CORNER.log.
 FLOW_HANDOFF = build/handoff
+HANDOFF_SPEF = $(FLOW_RESULTS)/6_final.spef
 HANDOFF_CHAINS = $(FLOW_RESULTS)/scan_chains.json
-HANDOFF_RUN = HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=2
+HANDOFF_OBJECTS = $(subst /results/,/objects/,$(FLOW_RESULTS))
+HANDOFF_LOGS = $(subst /results/,/logs/,$(FLOW_RESULTS))
+HANDOFF_RUN = HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF)) \
+  $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=2
 .PHONY: flow-handoff
 flow-handoff: flow-final
 	rm -rf $(FLOW_HANDOFF)
 	mkdir -p $(FLOW_HANDOFF)
+	HANDOFF_CORNER=slow $(HANDOFF_RUN) CORNERS=slow run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
 	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) CORNERS=$$corner run \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	  sessions=; \
+	  for mode in func shift; do \
+	    ( HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_RUN) CORNERS=$$corner run \
+	        RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_model.tcl \
+	        RUN_LOG_NAME_STEM=handoff_model_$${mode}_$$corner > /dev/null && \
+	      HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(FLOW_HANDOFF)) \
+	        HANDOFF_FIT_DIR=$(abspath $(HANDOFF_OBJECTS))/handoff_model_$${mode}_$$corner \
+	        sta -no_splash -exit flow/scripts/handoff_model_fit.tcl \
+	        > $(HANDOFF_LOGS)/handoff_model_fit_$${mode}_$$corner.log && \
+	      grep -h "^FIT\|^Wrote" $(HANDOFF_LOGS)/handoff_model_fit_$${mode}_$$corner.log ) & \
+	    sessions="$$sessions $$!"; \
+	  done; \
+	  for session in $$sessions; do wait $$session || exit 1; done; \
 	done
 	for mode in func shift; do \
 	  HANDOFF_MODE=$$mode $(HANDOFF_RUN) CORNERS='slow fast' run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_HANDOFF)/dpac.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_HANDOFF)/dpac.spef
+	cp $(HANDOFF_SPEF) $(FLOW_HANDOFF)/dpac.spef
 	cp $(HANDOFF_CHAINS) $(FLOW_HANDOFF)/dpac_scan_chains.json
 	ls -l $(FLOW_HANDOFF)
 
@@ -128,7 +149,7 @@ handoff-check:
 
 # The same check must fail on an SDC that names a port the block does not
 # have, on a short-outline LEF with one west pin moved 0.96 um north, and on a
-# folder without its fast model
+# folder without one of its fast models
 HANDOFF_BAD = build/handoff-check/bad
 handoff-check-test:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/full $(HANDOFF_BAD)/short $(HANDOFF_BAD)/missing
@@ -136,7 +157,7 @@ handoff-check-test:
 	  source=build/handoff$$([ $$outline = short ] && echo -short); \
 	  for view in $$(ls $$source); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_BAD)/$$outline/$$view; done; \
 	done
-	rm $(HANDOFF_BAD)/full/dpac_func.sdc $(HANDOFF_BAD)/short/dpac.lef $(HANDOFF_BAD)/missing/dpac_fast.lib
+	rm $(HANDOFF_BAD)/full/dpac_func.sdc $(HANDOFF_BAD)/short/dpac.lef $(HANDOFF_BAD)/missing/dpac_func_fast_max.lib
 	cp build/handoff/dpac_func.sdc $(HANDOFF_BAD)/full/dpac_func.sdc
 	echo "set_input_delay 10 -clock [get_clocks {clk}] [get_ports {in_ready}]" >> $(HANDOFF_BAD)/full/dpac_func.sdc
 	awk '/^  PIN in_valid$$/ {pin = 1} pin && /^ *RECT / {$$3 += 0.96; $$5 += 0.96; pin = 0} {print}' \
@@ -146,10 +167,41 @@ handoff-check-test:
 	grep "^FAIL names: full func .*in_ready" $(HANDOFF_BAD)/check.log
 	grep "^FAIL pins: moved .*in_valid" $(HANDOFF_BAD)/check.log
 	! $(HANDOFF_CHECK) check $(HANDOFF_BAD)/missing build/handoff-short > $(HANDOFF_BAD)/missing.log
-	grep "^FAIL views: full: .*dpac_fast.lib" $(HANDOFF_BAD)/missing.log
+	grep "^FAIL views: full: .*dpac_func_fast_max.lib" $(HANDOFF_BAD)/missing.log
 	echo "the hand-off check failed on every bad input as it must"
 
-# Each Liberty model against the block timed flat at its corner
+# Every arc of the Liberty models against the block timed flat at its corner
+# and mode, with the same drivers, loads and derates. It fails on an arc that
+# is optimistic by more than 0.5 ps.
+.PHONY: handoff-compare-test
 handoff-compare:
 	set -o pipefail; $(HANDOFF_CHECK) compare --label full build/handoff | tee build/handoff/compare.txt
 	set -o pipefail; $(HANDOFF_CHECK) compare --label short build/handoff-short | tee build/handoff-short/compare.txt
+
+# The same comparison must fail on the functional models of an earlier release
+# (HANDOFF_OLD, one model a corner for both bounds), put in place of ours
+# beside our other views
+HANDOFF_OLD = /var/cache/dpac-r10
+HANDOFF_OLD_WORK = build/handoff-compare-test
+handoff-compare-test:
+	rm -rf $(HANDOFF_OLD_WORK)
+	for outline in full short; do \
+	  source=build/handoff$$([ $$outline = short ] && echo -short); \
+	  old=$(HANDOFF_OLD)/handoff$$([ $$outline = short ] && echo -short); \
+	  mkdir -p $(HANDOFF_OLD_WORK)/$$outline; \
+	  for view in $$(ls $$source); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_OLD_WORK)/$$outline/$$view; done; \
+	  for corner in slow fast; do \
+	    rm $(HANDOFF_OLD_WORK)/$$outline/dpac_func_$${corner}_*.lib; \
+	    cp $$old/dpac_$$corner.lib $(HANDOFF_OLD_WORK)/$$outline/dpac_func_$${corner}_max.lib; \
+	    sed "s/^library *(dpac_$$corner)/library (dpac_$${corner}_min)/" $$old/dpac_$$corner.lib \
+	      > $(HANDOFF_OLD_WORK)/$$outline/dpac_func_$${corner}_min.lib; \
+	  done; \
+	  ! $(HANDOFF_CHECK) compare --label old_$$outline $(HANDOFF_OLD_WORK)/$$outline \
+	    > $(HANDOFF_OLD_WORK)/$$outline/compare.txt || exit 1; \
+	  grep "^FAIL optimistic: func slow in_valid hold_" $(HANDOFF_OLD_WORK)/$$outline/compare.txt || exit 1; \
+	  grep "^FAIL optimistic: func fast out_valid clock_to_output_min_" \
+	    $(HANDOFF_OLD_WORK)/$$outline/compare.txt || exit 1; \
+	  ! grep "^FAIL optimistic: shift" $(HANDOFF_OLD_WORK)/$$outline/compare.txt || exit 1; \
+	  grep -c "^FAIL optimistic:" $(HANDOFF_OLD_WORK)/$$outline/compare.txt; \
+	done
+	echo "the comparison failed on the earlier release's models as it must"

@@ -10,19 +10,29 @@ import subprocess
 import sys
 import tempfile
 
-VIEWS = [
-    "dpac.gds", "dpac.lef", "dpac.v", "dpac.spef", "dpac_func.sdc", "dpac_shift.sdc",
-    "dpac_slow.lib", "dpac_fast.lib", "dpac_scan_chains.json",
-    "libraries_slow.txt", "libraries_fast.txt",
-]
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
+BOUNDS = ["max", "min"]
+MODELS = [f"dpac_{mode}_{corner}_{bound}" for mode in MODES for corner in CORNERS for bound in BOUNDS]
+VIEWS = [
+    "dpac.gds", "dpac.lef", "dpac.v", "dpac.spef", "dpac_func.sdc", "dpac_shift.sdc",
+    *[f"{model}.lib" for model in MODELS], "dpac_scan_chains.json",
+    "libraries_slow.txt", "libraries_fast.txt",
+]
+# Ports that each mode's models time: setup and hold on the inputs, clock to
+# output on the outputs
+TIMED_PORTS = {
+    "func": (r"in_|rst_n$|scan_in", r"out_"),
+    "shift": (r"scan_in|scan_en$", r"scan_out"),
+}
 POWER_PINS = {"VDD", "VSS"}
 MEMORY_CELLS = {"fakeram7_128x64", "fakeregfile_128x64"}
 STA_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_sta.tcl")
 
-# Two OpenSTA sessions at a time
-SESSIONS = 2
+# Four OpenSTA sessions at a time
+SESSIONS = 4
+# A model arc may be optimistic against the flat block by at most this much
+OPTIMISM_LIMIT_PS = 0.5
 # Worst slack read with the hand-off SDC against that which its writer read
 # with the repository's constraints
 SLACK_TOLERANCE_PS = 0.5
@@ -44,7 +54,7 @@ class Report:
 
 def run_sta(kind, label, folder, scratch, **settings):
     """One OpenSTA session; returns its phases, each a list of lines."""
-    name = "_".join([kind, label] + [value for value in settings.values() if "/" not in value])
+    name = "_".join([kind, label] + [value for value in settings.values() if "/" not in value and " " not in value])
     work = os.path.join(scratch, name)
     os.makedirs(work, exist_ok=True)
     env = dict(os.environ, HANDOFF_KIND=kind, HANDOFF_DIR=folder, HANDOFF_SCRATCH=work)
@@ -189,21 +199,20 @@ def check_liberty(report, label, session):
             words = line.split()
             if len(words) == 4 and words[0] == "PORT":
                 ports.setdefault(words[1], {})[words[2]] = words[3]
-    for corner in CORNERS:
-        if not ports.get(f"liberty_{corner}"):
-            problems.append(f"dpac_{corner}.lib: no cell dpac with pins")
+    for model in MODELS:
+        if not ports.get(model):
+            problems.append(f"{model}.lib: no cell dpac with pins")
     if problems:
         report.failed("liberty", f"{label}: {'; '.join(problems[:5])}")
     else:
-        counts = " and ".join(f"dpac_{corner}.lib" for corner in CORNERS)
-        report.passed("liberty", f"{label}: OpenSTA read {counts} without a warning")
+        report.passed("liberty", f"{label}: OpenSTA read {len(MODELS)} models without a warning")
     return ports
 
 
 def liberty_pin_arcs(text):
     """Timing types of each pin group of a Liberty file."""
     arcs = {}
-    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
+    for match in re.finditer(r'pin\s*\("([^"]+)"\)\s*\{', text):
         depth = 1
         position = match.end()
         while depth and position < len(text):
@@ -215,22 +224,23 @@ def liberty_pin_arcs(text):
 
 def check_arcs(report, label, folder):
     """Checks on the inputs, clock to output on the outputs, insertion on the clock."""
-    for corner in CORNERS:
-        with open(os.path.join(folder, f"dpac_{corner}.lib")) as handle:
+    for model in MODELS:
+        with open(os.path.join(folder, f"{model}.lib")) as handle:
             arcs = liberty_pin_arcs(handle.read())
-        inputs = [pin for pin in arcs if re.match(r"in_|rst_n$", pin)]
-        outputs = [pin for pin in arcs if pin.startswith("out_")]
+        input_pattern, output_pattern = TIMED_PORTS[model.split("_")[1]]
+        inputs = [pin for pin in arcs if re.match(input_pattern, pin)]
+        outputs = [pin for pin in arcs if re.match(output_pattern, pin)]
         needs = {"clk": {"min_clock_tree_path", "max_clock_tree_path"}}
         needs.update({pin: {"setup_rising", "hold_rising"} for pin in inputs})
         needs.update({pin: {"rising_edge"} for pin in outputs})
         short = sorted(pin for pin, kinds in needs.items() if not kinds <= arcs.get(pin, set()))
         untimed = sorted(pin for pin, kinds in arcs.items() if not kinds)
         if short or not inputs or not outputs:
-            report.failed("arcs", f"{label} dpac_{corner}.lib: pins without their arcs: {short[:5]}")
+            report.failed("arcs", f"{label} {model}.lib: pins without their arcs: {short[:5]}")
         else:
-            report.passed("arcs", f"{label} dpac_{corner}.lib: setup and hold on {len(inputs)} "
+            report.passed("arcs", f"{label} {model}.lib: setup and hold on {len(inputs)} "
                           f"inputs, clock to output on {len(outputs)} outputs, insertion on clk; "
-                          f"no arcs on {len(untimed)} pins ({', '.join(untimed[:4])}, ...)")
+                          f"no arcs on {len(untimed)} pins")
 
 
 def check_constraints(report, label, folder, session, mode, corner):
@@ -307,10 +317,10 @@ def chain_registers(folder, scratch, label):
 def check_ports(report, label, lef_pins, liberty_ports, netlist_ports, chains):
     signal = {name for name, (use, _) in lef_pins.items() if use != "POWER" and use != "GROUND"}
     views = {"LEF": signal, "netlist": set(netlist_ports)}
-    for corner in CORNERS:
-        names = set(liberty_ports.get(f"liberty_{corner}", {})) - POWER_PINS
+    for model in MODELS:
+        names = set(liberty_ports.get(model, {})) - POWER_PINS
         buses = {name.split("[")[0] for name in names if "[" in name}
-        views[f"dpac_{corner}.lib"] = names - buses
+        views[f"{model}.lib"] = names - buses
     reference = views["netlist"]
     differences = [f"{view} has {sorted(names ^ reference)[:4]}" for view, names in views.items()
                    if names != reference]
@@ -423,7 +433,8 @@ def check(arguments):
     with concurrent.futures.ThreadPoolExecutor(SESSIONS) as pool:
         for label, folder in outlines.items():
             registers, chains = chain_registers(folder, scratch, label)
-            jobs[(label, "liberty")] = pool.submit(run_sta, "liberty", label, folder, scratch)
+            jobs[(label, "liberty")] = pool.submit(run_sta, "liberty", label, folder, scratch,
+                                                   models=" ".join(MODELS))
             for mode in MODES:
                 for corner in CORNERS:
                     jobs[(label, mode, corner)] = pool.submit(
@@ -471,20 +482,21 @@ def wrapper(folder, scratch):
 
 
 def compare(arguments):
+    """Every arc of the models against the block timed flat, with the same
+    drivers, loads and derates, except that the models get derate 1.0"""
     report = Report()
     folder = arguments.folder
     if not check_views(report, "compare", folder):
         return report
     scratch = tempfile.mkdtemp(prefix="handoff_compare_", dir=arguments.scratch)
     top = wrapper(folder, scratch)
-    sessions = {(view, corner, drivers) for view in ("flat", "model") for corner in CORNERS
-                for drivers in ("1", "0")}
+    sessions = [(view, mode, corner) for mode in MODES for corner in CORNERS for view in ("flat", "model")]
     with concurrent.futures.ThreadPoolExecutor(SESSIONS) as pool:
-        jobs = {key: pool.submit(run_sta, key[0], arguments.label, folder, scratch, corner=key[1],
-                                 drivers=key[2], **({"wrapper": top} if key[0] == "model" else {}))
-                for key in sorted(sessions)}
+        jobs = {key: pool.submit(run_sta, key[0], arguments.label, folder, scratch, mode=key[1],
+                                 corner=key[2], **({"wrapper": top} if key[0] == "model" else {}))
+                for key in sessions}
     figures = {}
-    for (view, corner, _), job in sorted(jobs.items()):
+    for (view, mode, corner), job in jobs.items():
         session = job.result()
         if not session_complete(report, session):
             continue
@@ -492,32 +504,40 @@ def compare(arguments):
             report.failed("compare", f"{session['name']}: {problem}")
         for line in session["phases"].get("timing", []):
             words = line.split()
-            if words[:1] == ["FIGURE"] and len(words) == 5:
-                figures[(corner, words[1], words[2], words[3])] = float(words[4])
+            if words[:1] == ["FIGURE"] and len(words) == 5 and words[3] != "missing":
+                figures[(view, mode, corner, words[2], words[3])] = float(words[4])
             elif words[:1] == ["FIGURE"]:
                 report.failed("compare", f"{session['name']}: {line}")
 
-    # Model minus flat under three conditions: sign-off's derates and the
-    # port drivers, the drivers alone, and neither
-    conditions = ["ocv", "nominal", "ideal"]
-    print("Liberty model against flat timing, ps from the clock edge at the driver of clk")
-    print(f"{'corner':7} {'port':15} {'figure':20}" +
-          "".join(f" {'flat_' + name:>12} {'model_' + name:>12} {'diff':>6}" for name in conditions))
-    rows = sorted({(corner, port, kind) for corner, _, port, kind in figures},
-                  key=lambda row: (CORNERS.index(row[0]), row[2].startswith("clock"), row[1], row[2]))
-    for corner, port, kind in rows:
-        line = f"{corner:7} {port:15} {kind:20}"
-        for name in conditions:
-            flat = figures.get((corner, f"flat_{name}", port, kind))
-            model = figures.get((corner, f"model_{name}", port, kind))
-            if flat is None or model is None:
-                report.failed("compare", f"{corner} {port} {kind} {name}: a figure is missing")
-                break
-            line += f" {flat:12.1f} {model:12.1f} {model - flat:6.1f}"
-        else:
-            print(line)
+    # Pessimism is the model's figure minus the flat one, in the direction in
+    # which the model is the safer: later data, later setup and hold limits,
+    # later latest output and earlier earliest output
+    print("Liberty models against the block timed flat, ps from the clock edge at the driver of clk")
+    print(f"{'mode':6} {'corner':7} {'port':15} {'figure':26} {'flat':>9} {'model':>9} {'pessimism':>9}")
+    rows = sorted({key[1:] for key in figures},
+                  key=lambda row: (MODES.index(row[0]), CORNERS.index(row[1]), row[3], row[2]))
+    spread = {}
+    for mode, corner, port, kind in rows:
+        flat = figures.get(("flat", mode, corner, port, kind))
+        model = figures.get(("model", mode, corner, port, kind))
+        if flat is None or model is None:
+            side = "model" if model is None else "flat block"
+            report.failed("compare", f"{mode} {corner} {port} {kind}: no figure from the {side}")
+            continue
+        pessimism = (flat - model) if kind.startswith("clock_to_output_min") else (model - flat)
+        print(f"{mode:6} {corner:7} {port:15} {kind:26} {flat:9.1f} {model:9.1f} {pessimism:9.1f}")
+        group = (mode, corner, kind.rsplit("_", 1)[0])
+        spread.setdefault(group, []).append(pessimism)
+        if pessimism < -OPTIMISM_LIMIT_PS:
+            report.failed("optimistic", f"{mode} {corner} {port} {kind}: the model is "
+                          f"{-pessimism:.1f} ps optimistic (flat {flat:.1f}, model {model:.1f})")
     if not rows:
         report.failed("compare", "no figures")
+    print("Pessimism by arc, least and most (ps)")
+    for (mode, corner, kind), values in sorted(spread.items(), key=lambda item: (
+            MODES.index(item[0][0]), CORNERS.index(item[0][1]), item[0][2])):
+        print(f"SUMMARY {mode:6} {corner:7} {kind:22} {min(values):7.1f} {max(values):7.1f} "
+              f"({len(values)} arcs)")
     print(f"Logs of the OpenSTA sessions: {scratch}")
     return report
 
@@ -530,7 +550,7 @@ def main():
                                    "in both outlines")
     checking.add_argument("full")
     checking.add_argument("short")
-    comparing = commands.add_parser("compare", help="each Liberty model against the block timed flat")
+    comparing = commands.add_parser("compare", help="every Liberty model against the block timed flat")
     comparing.add_argument("folder")
     comparing.add_argument("--label", default="block", help="outline name in the session logs")
     arguments = parser.parse_args()

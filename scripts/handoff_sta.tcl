@@ -30,13 +30,16 @@ proc read_block {folder corner} {
 
 # Constraints of the hand-off SDC without the port delays and without
 # uncertainty, so that the figures are those of the block alone. The model
-# stands in a top of another name, so current_design goes too.
-proc read_environment {sdc drivers} {
+# stands in a top of another name, so current_design goes too. In mode shift
+# scan_en is left free, as the models were measured: with it held at 1,
+# OpenSTA passes no clock through the clock gates, behind which every chain
+# starts and ends.
+proc read_environment {sdc mode} {
   set handle [open $sdc]
   set kept {}
   foreach line [split [read $handle] \n] {
     if {[regexp {^\s*(set_input_delay|set_output_delay|current_design)\s} $line]} continue
-    if {!$drivers && [regexp {^\s*set_driving_cell\s} $line]} continue
+    if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s} $line]} continue
     lappend kept $line
   }
   close $handle
@@ -45,6 +48,9 @@ proc read_environment {sdc drivers} {
   puts $handle [join $kept \n]
   close $handle
   read_sdc $stripped
+  if {$mode eq "shift"} {
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+  }
   set_clock_uncertainty -setup 0 [get_clocks clk]
   set_clock_uncertainty -hold 0 [get_clocks clk]
 }
@@ -57,49 +63,58 @@ proc worst_slack {side args} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# Setup and hold of west inputs, and clock to output of east outputs, in ps
-# from the clock edge at the source of the clk driver
-set west_inputs {in_valid in_tile_start in_packet in_data[0] in_data[11] in_data[12] in_data[23]}
-proc report_port_figures {label} {
+# Setup and hold of the inputs and clock to output of the outputs that the
+# mode's models time, for each edge at the port, in ps from the clock edge at
+# the source of the clk driver
+proc report_port_figures {label mode} {
   set period [get_property [get_clocks clk] period]
-  foreach port $::west_inputs {
-    set setup [worst_slack max -from [get_ports $port]]
-    set hold [worst_slack min -from [get_ports $port]]
-    if {$setup eq "" || $hold eq ""} {
-      puts "FIGURE $label $port missing"
-      continue
-    }
-    puts [format "FIGURE %s %s setup %.2f" $label $port [expr {$period - $setup}]]
-    puts [format "FIGURE %s %s hold %.2f" $label $port [expr {-$hold}]]
+  if {$mode eq "func"} {
+    set inputs {in_* rst_n scan_in*}
+    set outputs {out_*}
+  } else {
+    set inputs {scan_in* scan_en}
+    set outputs {scan_out*}
   }
-  set east_outputs {}
-  foreach port [get_ports {out_valid out_line_* out_phase*}] {
-    lappend east_outputs [get_full_name $port]
-  }
-  foreach port [lsort $east_outputs] {
-    set late [worst_slack max -to [get_ports $port]]
-    set early [worst_slack min -to [get_ports $port]]
-    if {$late eq "" || $early eq ""} {
-      puts "FIGURE $label $port missing"
-      continue
+  foreach port [get_ports -filter "direction == input" $inputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set setup [worst_slack max -${edge}_from $port]
+      set hold [worst_slack min -${edge}_from $port]
+      if {$setup eq "" || $hold eq ""} {
+        puts "FIGURE $label $name missing ${edge}_from"
+        continue
+      }
+      puts [format "FIGURE %s %s setup_%s %.2f" $label $name $edge [expr {$period - $setup}]]
+      puts [format "FIGURE %s %s hold_%s %.2f" $label $name $edge [expr {-$hold}]]
     }
-    puts [format "FIGURE %s %s clock_to_output_max %.2f" $label $port [expr {$period - $late}]]
-    puts [format "FIGURE %s %s clock_to_output_min %.2f" $label $port $early]
+  }
+  foreach port [get_ports -filter "direction == output" $outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set late [worst_slack max -${edge}_to $port]
+      set early [worst_slack min -${edge}_to $port]
+      if {$late eq "" || $early eq ""} {
+        puts "FIGURE $label $name missing ${edge}_to"
+        continue
+      }
+      puts [format "FIGURE %s %s clock_to_output_max_%s %.2f" $label $name $edge [expr {$period - $late}]]
+      puts [format "FIGURE %s %s clock_to_output_min_%s %.2f" $label $name $edge $early]
+    }
   }
 }
 
 proc constrain_ports {} {
-  set_input_delay 0 -clock clk [get_ports {in_* rst_n scan_in*}]
-  set_output_delay 0 -clock clk [get_ports {out_* scan_out*}]
+  set_input_delay 0 -clock clk [all_inputs -no_clocks]
+  set_output_delay 0 -clock clk [all_outputs]
 }
 
 switch $kind {
   liberty {
-    foreach corner {slow fast} {
-      phase liberty_$corner
-      read_liberty $folder/dpac_$corner.lib
-      foreach pin [get_lib_pins dpac_$corner/dpac/*] {
-        puts "PORT liberty_$corner [get_name $pin] [get_property $pin direction]"
+    foreach model [split $::env(HANDOFF_MODELS)] {
+      phase liberty_$model
+      read_liberty $folder/$model.lib
+      foreach pin [get_lib_pins $model/dpac/*] {
+        puts "PORT $model [get_name $pin] [get_property $pin direction]"
       }
     }
   }
@@ -156,28 +171,39 @@ switch $kind {
   flat -
   model {
     set corner $::env(HANDOFF_CORNER)
-    set drivers [expr {![info exists ::env(HANDOFF_DRIVERS)] || $::env(HANDOFF_DRIVERS)}]
+    set mode $::env(HANDOFF_MODE)
+    read_kit $folder $corner
     if {$kind eq "flat"} {
-      read_block $folder $corner
+      phase netlist
+      read_verilog $folder/dpac.v
+      link_design dpac
     } else {
-      read_kit $folder $corner
       phase model
-      read_liberty $folder/dpac_$corner.lib
+      read_liberty -max $folder/dpac_${mode}_${corner}_max.lib
+      read_liberty -min $folder/dpac_${mode}_${corner}_min.lib
       read_verilog $::env(HANDOFF_WRAPPER)
       link_design dpac_top
     }
     phase constraints
-    read_environment $folder/dpac_func.sdc $drivers
+    read_environment $folder/dpac_$mode.sdc $mode
     constrain_ports
-    phase timing
-    if {$drivers} {
-      report_port_figures ${kind}_ocv
-      unset_timing_derate
-      report_port_figures ${kind}_nominal
-    } else {
-      unset_timing_derate
-      report_port_figures ${kind}_ideal
+
+    # The SPEF comes after the port loads, which OpenSTA would otherwise leave
+    # out of the reduced parasitics of the output nets
+    if {$kind eq "flat"} {
+      phase parasitics
+      read_spef $folder/dpac.spef
     }
+
+    # The models hold the block's OCV, so the top counts none on them
+    if {$kind eq "model"} {
+      set_timing_derate -cell_delay -early 1.0 [get_cells u_dpac]
+      set_timing_derate -cell_delay -late 1.0 [get_cells u_dpac]
+      set_timing_derate -cell_check -early 1.0 [get_cells u_dpac]
+      set_timing_derate -cell_check -late 1.0 [get_cells u_dpac]
+    }
+    phase timing
+    report_port_figures $kind $mode
   }
 
   default {

@@ -115,8 +115,11 @@ signoff-short: eco-short-final flow-final
 	exit $$status
 
 # Hand-off views of the short outline in build/handoff-short, with the chain
-# list of the full-size layout, which the short outline keeps
+# list of the full-size layout, which the short outline keeps, and the
+# parasitics of HANDOFF_SHORT_SPEF
+HANDOFF_SHORT_SPEF = $(ECO_SHORT_RESULTS)/6_final.spef
 .PHONY: eco-short-handoff
 eco-short-handoff: eco-short-final
 	$(MAKE) --no-print-directory -o flow-final flow-handoff FLOW_WORK=$(ECO_SHORT_WORK) \
-	  FLOW_HANDOFF=build/handoff-short HANDOFF_CHAINS=$(FLOW_RESULTS)/scan_chains.json
+	  FLOW_HANDOFF=build/handoff-short HANDOFF_CHAINS=$(FLOW_RESULTS)/scan_chains.json \
+	  HANDOFF_SPEF=$(HANDOFF_SHORT_SPEF)

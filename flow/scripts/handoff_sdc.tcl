@@ -9,7 +9,7 @@ set database $::env(RESULTS_DIR)/6_final.odb
 
 read_db $database
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(HANDOFF_SPEF)
 }
 
 proc read_text {path} {
@@ -131,7 +131,7 @@ if {$mode ne "func"} {
 }
 set header [list \
   "# Hand-off constraints of dpac, mode $mode, written by flow/scripts/handoff_sdc.tcl" \
-  "# from $source_name with its SPEF." \
+  "# from $source_name with [string map [list "[pwd]/" ""] $::env(HANDOFF_SPEF)]." \
   "# Every port delay counts from the rising clock at $reference_name," \
   "# $nearest"]
 foreach corner $::env(CORNERS) {
