@@ -11,7 +11,8 @@ The block comes in two outlines from the same frozen netlist: the full outline
 (204.768 x 129.600 um) and the short one (204.768 x 117.720 um), which gives a
 strip of the north edge to the eye-tracking accelerator. Figures here come from
 the views of both outlines made in run ``release-1.0`` (``runs/release-1.0.rst``),
-and ``make handoff-check`` passed on them.
+and ``make handoff-check`` passed on them. The Liberty models and the figures of
+the models come from run ``handoff-models``, made from the same databases.
 
 Hand-off views
 --------------
@@ -19,8 +20,11 @@ Hand-off views
 ``make flow-handoff`` writes the views of the full outline into ``build/handoff``,
 and ``make eco-short-handoff`` those of the short outline into
 ``build/handoff-short``. Each reads nothing but the final database of its outline
-(``6_final.odb`` with the flow's SPEF and GDS), so all views of one outline
-describe one routed layout. No view is kept in the repository.
+(``6_final.odb`` with its GDS) and one SPEF, ``HANDOFF_SPEF`` for the full outline
+and ``HANDOFF_SHORT_SPEF`` for the short one, by default the flow's own
+``6_final.spef``. All views of one outline therefore describe one routed layout
+with one set of parasitics, and the SPEF handed over is the one that the models
+and SDCs were made from. No view is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -42,16 +46,19 @@ describe one routed layout. No view is kept in the repository.
        timing view and stand in the GDS
      - ``write_verilog -remove_cells`` with the kit's physical-only cells
    * - ``dpac.spef``
-     - the flow's extracted parasitics, one set for both corners
-     - copied
+     - the extracted parasitics, one set for both corners
+     - ``HANDOFF_SPEF`` (or ``HANDOFF_SHORT_SPEF``), copied
    * - ``dpac_func.sdc``, ``dpac_shift.sdc``
      - the constraints of each mode, with every port delay written as a number
      - ``flow/scripts/handoff_sdc.tcl``, from the repository's constraints read
        on the routed database with both corners loaded
-   * - ``dpac_slow.lib``, ``dpac_fast.lib``
-     - Liberty timing models of mode ``func`` at SS and FF
-     - ``write_timing_model``, in an OpenROAD session of their own for each corner
-       and from the functional constraints without port drivers and loads
+   * - ``dpac_MODE_CORNER_max.lib``, ``dpac_MODE_CORNER_min.lib``
+     - Liberty timing models of modes ``func`` and ``shift`` at ``slow`` (SS) and
+       ``fast`` (FF), eight files: the late arcs for ``read_liberty -max`` and
+       the early ones for ``read_liberty -min``
+     - ``flow/scripts/handoff_model.tcl`` from the block timed flat in OpenROAD,
+       a session for each mode and corner, then
+       ``flow/scripts/handoff_model_fit.tcl`` in OpenSTA (see *Liberty models*)
    * - ``dpac_scan_chains.json``
      - the scan chains, register by register
      - the list that scan stitching wrote at global placement, copied
@@ -64,9 +71,11 @@ them and fails on a missing view, on any warning while OpenSTA reads the netlist
 SPEF and SDCs (an unmatched name among them), or on a moved pin. It runs these
 steps:
 
-* OpenSTA reads both Liberty models. Every west input and ``rst_n`` must carry
-  setup and hold arcs, every east output a clock-to-output arc, and ``clk`` its
-  clock-tree-path arcs.
+* OpenSTA reads the eight Liberty models. In the functional models every west
+  input, ``rst_n`` and ``scan_in`` must carry setup and hold arcs and every east
+  output a clock-to-output arc. In the shift models ``scan_in`` and ``scan_en``
+  must carry setup and hold arcs and ``scan_out`` clock-to-output arcs. In all of
+  them ``clk`` must carry its clock-tree-path arcs.
 * For each mode and corner, OpenSTA reads the kit's libraries, ``dpac.v``,
   ``dpac.spef`` and the mode's SDC in a fresh session. No warning may follow the
   kit's libraries, every driver with loads must be annotated, and the worst setup
@@ -82,9 +91,10 @@ steps:
 
 ``make handoff-check-test`` runs the same check on a full-outline SDC with a
 delay on a port that the block does not have, a short-outline LEF with
-``in_valid`` moved 0.96 um north, and a folder without ``dpac_fast.lib``, and
-passes only if each one fails. ``make handoff-compare`` times each Liberty model
-against the block timed flat (see *Liberty models*).
+``in_valid`` moved 0.96 um north, and a folder without
+``dpac_func_fast_max.lib``, and passes only if each one fails. ``make
+handoff-compare`` times every arc of the models against the block timed flat (see
+*Liberty models*).
 
 Clock
 -----
@@ -94,15 +104,16 @@ Both modes are timed with propagated clocks, 27 ps of setup and 8 ps of hold
 uncertainty, so the chip's clock should reach the pin with no more skew than that
 budget assumes.
 
-The block's registers see the clock about 275 ps (SS) after it reaches the pin.
+The block's registers see the clock about 272 ps (SS) after it reaches the pin.
 The chip's tree must deliver ``clk`` to the block's pin that much earlier than to
 its own registers that exchange data with the block, so that both sides count the
 port budgets from the same edge. The mean arrival is the one that sign-off uses
 for the port budgets. The models also carry the spread as clock-tree-path arcs on
 ``clk``: the earliest clock pin (the memories, which are clocked ahead of the
-registers on purpose) and the latest register, without derates.
+registers on purpose) and the latest register, with sign-off's derates and as
+tables over the transition at ``clk``.
 
-.. list-table:: Clock insertion from the edge at the driver of ``clk`` (ps)
+.. list-table:: Clock insertion from the edge at the driver of ``clk`` (ps), run ``handoff-models``
    :header-rows: 1
 
    * - Outline
@@ -112,28 +123,28 @@ registers on purpose) and the latest register, without derates.
      - Model, latest register
    * - full
      - SS
-     - 274.7
-     - 103.1
-     - 292.4
+     - 272.0
+     - 101.6
+     - 308.6
    * - full
      - FF
-     - 165.9
-     - 65.1
-     - 181.3
+     - 163.1
+     - 63.5
+     - 189.5
    * - short
      - SS
-     - 274.9
-     - 101.5
-     - 289.1
+     - 272.3
+     - 100.4
+     - 305.9
    * - short
      - FF
-     - 165.3
-     - 63.7
-     - 180.4
+     - 162.6
+     - 62.5
+     - 189.4
 
 The mean arrivals come from the SDC writer's session with a ``BUFx4_ASAP7_75t_L``
-driving ``clk``, and the model's arcs from the model writer's session with an
-ideal edge at the pin.
+driving ``clk``, and the model's arcs from the functional models at a 20 ps
+transition at the pin.
 
 Reset
 -----
@@ -225,69 +236,192 @@ be signed off with the sign-off figures' margin in mind.
 Liberty models
 --------------
 
-Each model holds setup and hold arcs to ``clk`` on the west inputs, ``rst_n`` and
-``scan_in``, clock-to-output arcs on the east outputs, and the clock-tree-path
-arcs on ``clk``. They are written in mode ``func``, so ``scan_en`` and
-``scan_out`` have no arcs, and ``VDD`` and ``VSS`` appear as plain input pins.
+Each mode has a pair of models at each corner. The functional models
+(``dpac_func_*``) hold setup and hold arcs to ``clk`` on the west inputs,
+``rst_n`` and ``scan_in``, and clock-to-output arcs on the east outputs. The shift
+models (``dpac_shift_*``) time scan shift at 5 ns: setup and hold on ``scan_in``
+and ``scan_en``, and clock-to-output on ``scan_out``. In both, ``clk`` carries
+clock-tree-path arcs for the earliest clock pin (a memory, clocked ahead of the
+registers on purpose) and the latest register. ``scan_en`` has no arc in the
+functional models because it is held at 0 in that mode, and ``rst_n`` and the
+stream ports have none in the shift models because shift does not use them.
 
-``make handoff-compare`` places each model in a top of its own and times it in
-OpenSTA against the block timed flat from ``dpac.v`` and ``dpac.spef``, at the same
-corner and with the same drivers, loads and derates. With ideal edges at the pins
-and no derate, as the models were written, the setup and hold arcs equal the flat
-figures and the latest clock-to-output lies within 1.2 ps. Three things make the
-rest of the difference:
+The ``_max`` file of a pair holds the latest clock-to-output and the ``_min``
+file the earliest, and both hold the same setup and hold arcs. A top reads them
+as a pair, for example in mode ``func`` at SS::
 
-* The models carry no derate, because ``write_timing_model`` sets the session's
-  derates aside. A top's own 5% derate scales the model's clock-to-output arcs but
-  not its setup and hold arcs, which lack the 12 to 22 ps that OCV adds to the
-  block's clock and data paths.
-* Each output has one clock-to-output arc, from the latest path, so the earliest
-  output change is 13 to 15 ps too late at SS and 7 ps at FF.
-* The arcs are scalars taken with ideal edges at the pins, so they do not follow
-  the slew of the driver on ``clk``, which moves the flat figures by up to 9 ps
-  at SS and 2 ps at FF.
+    read_liberty -max dpac_func_slow_max.lib
+    read_liberty -min dpac_func_slow_min.lib
 
-.. list-table:: Model with a 5% top derate minus the flat block with sign-off's derates (ps)
+One file cannot hold both, because OpenSTA keeps only the first of two
+``rising_edge`` groups between the same pins.
+
+How the models are made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/handoff_model.tcl`` loads the routed block in OpenROAD with the
+libraries of one corner and the hand-off SPEF, and reads the mode's constraints
+with sign-off's derates (5% early and late on cells and nets, 10% on the
+memories) but without the port drivers and loads. It then times the block flat
+from an ideal edge at each pin and writes every arc as a table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Indexed by
+   * - setup and hold, each data edge
+     - transition at ``clk`` and at the input (5 to 160 ps)
+   * - clock to output, delay and output transition, each output edge
+     - transition at ``clk`` (5 to 160 ps) and load on the output (1 to 40 fF)
+   * - clock tree path, earliest and latest
+     - transition at ``clk``
+
+Every input pin carries the capacitance of its net, pins and wire. The clock pin
+needs more care. The top's driver sees it as one lumped capacitance, whereas in
+the block it drives about 100 um of wire whose resistance hides part of the
+net's 13 fF. With the whole 13 fF on the pin, the top's clock reached the model
+about 4 ps late at SS, which made setup and the earliest output optimistic.
+``flow/scripts/handoff_model_fit.tcl`` therefore places each new model in a top
+with the stated drivers and loads (``BUFx4_ASAP7_75t_L`` on ``clk``,
+``BUFx2_ASAP7_75t_L`` on the inputs, 10 fF on the outputs) and gives ``clk`` a
+capacitance range: the largest value at which no setup or earliest output arc is
+optimistic against the flat block, and the smallest at which no hold or latest
+output arc is. OpenSTA uses the lower end for early and the upper end for late
+arrivals.
+
+.. list-table:: Capacitance of ``clk`` fitted for ``BUFx4_ASAP7_75t_L`` (fF)
    :header-rows: 1
 
    * - Outline
+     - Mode
+     - SS
+     - FF
+   * - full
+     - ``func``
+     - 10.03 to 10.90
+     - 8.62 to 9.83
+   * - full
+     - ``shift``
+     - 10.02 to 10.80
+     - 8.62 to 9.83
+   * - short
+     - ``func``
+     - 10.45 to 11.32
+     - 8.83 to 10.63
+   * - short
+     - ``shift``
+     - 10.45 to 11.32
+     - 8.83 to 10.63
+
+A top that drives ``clk`` with another cell should repeat the fit with that cell
+in the constraints (``set_driving_cell`` in the sign-off constraints), or check
+its own figures as ``make handoff-compare`` does.
+
+In mode ``shift`` the models are measured with ``scan_en`` left free rather than
+held at 1 (see *Scan*), and its path through the ``scan_out`` gates is set aside,
+since changing ``scan_en`` changes the mode.
+
+Derates in the top
+~~~~~~~~~~~~~~~~~~
+
+The models already hold the block's OCV, so the top must not count it again. It
+sets derate 1.0 on the model's instance and keeps its own derates on its cells
+and nets, including the drivers of the block's pins::
+
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_dpac]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_dpac]
+    set_timing_derate -cell_check -early 1.0 [get_cells u_dpac]
+    set_timing_derate -cell_check -late 1.0 [get_cells u_dpac]
+
+Pessimism
+~~~~~~~~~
+
+``make handoff-compare`` places each pair of models in a top of its own
+(instance ``u_dpac``) and times every arc, for each edge at the port, in OpenSTA
+against the block timed flat from ``dpac.v`` and ``dpac.spef``, at the same
+corner and mode, with the stated drivers and loads, sign-off's derates on the
+flat block and derate 1.0 on the model. Pessimism is the model's figure minus
+the flat one in the direction that is safe for the top (a later setup or hold
+limit, a later latest output, an earlier earliest output), and the comparison
+fails if any arc is optimistic by more than 0.5 ps.
+
+The figures below come from run ``handoff-models``, which made the views from
+release 1.0's routed databases with sign-off's own extraction as the SPEF. They
+will be repeated on the databases of release 1.1.
+
+.. list-table:: Pessimism of the models against the flat block, least to most (ps)
+   :header-rows: 1
+
+   * - Outline
+     - Mode
      - Corner
-     - Setup, west inputs
-     - Hold, west inputs
+     - Setup
+     - Hold
      - Clock to output, latest
      - Clock to output, earliest
    * - full
+     - ``func``
      - SS
-     - -16.2 to -15.3
-     - -26.2 to -25.5
-     - -9.6 to -6.2
-     - +6.2 to +10.3
+     - -20.6 to -15.9
+     - -24.1 to -14.7
+     - -26.3 to -22.4
+     - -32.2 to -28.6
    * - full
+     - ``func``
      - FF
-     - -12.8 to -12.2
-     - -11.4 to -11.1
-     - -1.8 to -0.3
-     - +6.1 to +7.5
-   * - short
+     - -16.2 to -13.5
+     - -8.8 to -4.9
+     - -9.7 to -8.6
+     - -21.3 to -20.7
+   * - full
+     - ``shift``
      - SS
-     - -15.0 to -14.6
-     - -26.3 to -25.8
-     - -9.5 to -6.7
-     - +4.3 to +9.7
-   * - short
+     - +0.1 to +0.5
+     - +0.3 to +0.7
+     - +0.0 to +0.8
+     - +0.0 to +0.8
+   * - full
+     - ``shift``
      - FF
-     - -12.2 to -12.0
-     - -10.9 to -10.7
-     - -1.4 to -0.4
-     - +5.6 to +7.5
+     - +0.4 to +0.8
+     - +0.0 to +0.3
+     - +0.4 to +0.8
+     - +0.0 to +0.3
+   * - short
+     - ``func``
+     - SS
+     - -24.4 to -15.5
+     - -23.7 to -12.1
+     - -26.7 to -23.1
+     - -30.9 to -27.0
+   * - short
+     - ``func``
+     - FF
+     - -19.3 to -13.1
+     - -8.0 to -4.1
+     - -9.6 to -8.8
+     - -20.7 to -20.2
+   * - short
+     - ``shift``
+     - SS
+     - +0.1 to +1.0
+     - +0.0 to +0.8
+     - +0.2 to +0.8
+     - +0.0 to +0.7
+   * - short
+     - ``shift``
+     - FF
+     - +0.4 to +1.4
+     - +0.0 to +0.9
+     - +0.9 to +1.4
+     - +0.0 to +0.3
 
-Apart from the latest clock-to-output at FF, which lies within 1.8 ps, every
-entry errs in the optimistic direction. A chip that keeps the port budgets
-above is safe whatever the model says, because sign-off holds the block to those
-budgets with its own derates. A chip that relies on the models beyond the budgets
-should add the margins of this table, or time the block flat with ``dpac.v`` and
-``dpac.spef`` (``read_spef -path`` with the instance name), which is also how the
-chip should be signed off.
+The models hold at the stated drivers and loads, within the ranges of their
+tables. A chip that keeps the port budgets above is safe whatever the model
+says, because sign-off holds the block to those budgets. The chip should still
+be signed off with the block flat, from ``dpac.v`` and ``dpac.spef``
+(``read_spef -path`` with the instance name).
 
 Pins and outline
 ----------------
@@ -323,11 +457,13 @@ registers inverts it. The hand-off's ``dpac_scan_chains.json`` lists each chain'
 registers from ``scan_in`` to ``scan_out``, and the short outline keeps the
 full-size layout's chains, which its netlist holds register for register.
 
-The models do not time scan shift. With ``scan_en`` held at 1, OpenSTA passes no
-clock through the kit's clock gates and leaves the gated registers unclocked, so
-``dpac_shift.sdc`` read in OpenSTA times only the free-running registers. Sign-off
-times all of them in both modes, and at 5 ns the shift paths keep over 2.7 ns of
-setup slack.
+With ``scan_en`` held at 1, OpenSTA passes no clock through the kit's clock gates
+and leaves the gated registers unclocked, so ``dpac_shift.sdc`` read in OpenSTA
+times only the free-running registers. Every chain starts and ends at a gated
+register, so the shift models are measured with ``scan_en`` left free, which
+clocks every register as the forced-open gates do in shift (see *Liberty
+models*). Sign-off times all registers in both modes, and at 5 ns the shift paths
+keep over 2.7 ns of setup slack.
 
 Estimates
 ---------

@@ -189,16 +189,17 @@ def header_slack(folder, mode, corner):
     return None
 
 
-def check_liberty(report, label, session):
-    if not session_complete(report, session):
+def check_liberty(report, label, sessions):
+    if not all(session_complete(report, session) for session in sessions):
         return {}
-    problems = warnings(session)
+    problems = [problem for session in sessions for problem in warnings(session)]
     ports = {}
-    for lines in session["phases"].values():
-        for line in lines:
-            words = line.split()
-            if len(words) == 4 and words[0] == "PORT":
-                ports.setdefault(words[1], {})[words[2]] = words[3]
+    for session in sessions:
+        for lines in session["phases"].values():
+            for line in lines:
+                words = line.split()
+                if len(words) == 4 and words[0] == "PORT":
+                    ports.setdefault(words[1], {})[words[2]] = words[3]
     for model in MODELS:
         if not ports.get(model):
             problems.append(f"{model}.lib: no cell dpac with pins")
@@ -433,8 +434,12 @@ def check(arguments):
     with concurrent.futures.ThreadPoolExecutor(SESSIONS) as pool:
         for label, folder in outlines.items():
             registers, chains = chain_registers(folder, scratch, label)
-            jobs[(label, "liberty")] = pool.submit(run_sta, "liberty", label, folder, scratch,
-                                                   models=" ".join(MODELS))
+            # One session a mode: OpenSTA takes cells of one name in several
+            # libraries as corners of one cell and warns where their arcs differ
+            jobs[(label, "liberty")] = [
+                pool.submit(run_sta, "liberty", label, folder, scratch, mode=mode,
+                            models=" ".join(model for model in MODELS if f"_{mode}_" in model))
+                for mode in MODES]
             for mode in MODES:
                 for corner in CORNERS:
                     jobs[(label, mode, corner)] = pool.submit(
@@ -442,7 +447,7 @@ def check(arguments):
                         registers=registers)
             jobs[(label, "chains")] = chains
         for label, folder in outlines.items():
-            liberty_ports = check_liberty(report, label, jobs[(label, "liberty")].result())
+            liberty_ports = check_liberty(report, label, [job.result() for job in jobs[(label, "liberty")]])
             check_arcs(report, label, folder)
             netlist_ports = {}
             for mode in MODES:

@@ -1,14 +1,13 @@
 # Capacitance of the models' clock pin, fitted to the flat block (OpenSTA)
 #
 # The top's driver sees the model's clk pin as a lumped load, whereas in the
-# flat block it drives the clock net's wire, whose resistance hides part of
-# its capacitance. With the net's whole capacitance on the pin, the clock
-# reaches the model about 4 ps late at SS (setup and the earliest clock to
-# output then read optimistic), and with the pins' alone about 14 ps early.
-# The pin therefore gets a range: the largest capacitance at which no early
-# arc (setup, earliest output) is optimistic, and the smallest at which no late
-# arc (hold, latest output) is. Both are found with the stated drivers and
-# loads, against the flat figures that handoff_model.tcl wrote.
+# flat block it drives the clock net's wire, whose resistance hides part of its
+# capacitance. With the net's whole capacitance on the pin, the clock reaches
+# the model about 4 ps late at SS, so setup and the earliest output read
+# optimistic. The pin therefore gets a range: the largest capacitance at which
+# no early arc (setup, earliest output) is optimistic, and the smallest at which
+# no late arc (hold, latest output) is, both with the stated drivers and loads
+# against the flat figures that handoff_model.tcl wrote.
 
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
