@@ -194,6 +194,15 @@ Release 1.0's models were optimistic on all 440 arcs of each outline
 failures``). The shift models, new in this run, lie between 0.0 and +1.4 ps on
 all 132 arcs of each outline (see the integration notes, *Liberty models*).
 
+``make handoff-check`` passed on both outlines (``HANDOFF PASS: 0 failures``):
+OpenSTA read the eight models of each without a warning, once the models of the
+two modes were read in sessions of their own (read together, OpenSTA took the
+cells of one name as corners of one cell and warned on every arc that the other
+mode lacks). With sign-off's SPEF the functional SDCs read setup +33.7 ps at SS
+and hold +2.1 ps at FF on the full outline, and +29.0 and +3.9 ps on the short
+one. ``make handoff-check-test`` and ``make handoff-compare-test`` failed on
+their bad inputs as they must.
+
 What was not checked
 --------------------
 
