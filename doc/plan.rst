@@ -333,6 +333,18 @@ clock (2,727 ps). That is tighter than the 3,000 ps that a 5 ns shift cycle leav
 after the port's 40% input delay, and it keeps repair off these paths at 909 ps.
 The sign-off SDCs hold ``scan_en`` by case analysis and need no such exception.
 
+Hold margin. Timing repair fixes hold to 10 ps beyond the 8 ps uncertainty at
+both corners, after the tree and again at global route. The margin is meant to
+stand at sign-off, where the integrator's flat timing of the block starts, but
+both repairs work on estimates. Global route's estimate gives the wires up to
+2.6 times their extracted capacitance, so the clock arrives some 30 ps later at
+FF than after routing, and the skew between branches that share only the root
+net changes by up to 9 ps. Endpoints that global route left between 11 and 20 ps
+lose up to 14 ps by sign-off (run ``hold-margin``). A margin of about 22 ps at
+global route would bring the 10 ps to sign-off at the price of some thousands of
+hold buffers. The cure is a last repair on the routed block's extraction, which
+equals sign-off's, and it is not in the flow yet.
+
 Memory clocking. The macros have only a typical timing view with 50 ps of hold on
 their inputs at every corner. We clock them ahead of the register tree, with an
 advance of at least 60 ps at the fast corner (about 100 ps at the slow corner),
