@@ -109,8 +109,8 @@ placement, and changed nothing in hold repair. Sign-off at FF, both modes:
        (next: +5.8 ps, ``u_transpose_1/write_count[3]/SI``)
    * - short
      - +3.9 ps
-     - SHORT_HOLD
-     - SHORT_HOLD_ENDPOINT
+     - +5.3 ps
+     - ``u_fft_row_fwd/g_forward.u_span_16/delay_im[4][5]/SI`` from ``scan_in[4]``
 
 The 10 ps margin does not arrive. A larger margin at global route would reach it
 only at about 22 ps (8 ps plus the worst loss of 13.6 ps), which by the measured
