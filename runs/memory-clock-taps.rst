@@ -100,3 +100,59 @@ The clock report on that ``4_cts.odb`` read 74.2 to 83.5 ps for the first
 transpose, 85.8 to 97.0 ps for the second and 84.7 to 88.0 ps for the masks at
 FF, with 141.8 ps of setup slack into the memories at SS, and passed.
 
+Result
+------
+
+Release 1.1 built both outlines with the new hook. The clock report on each final
+database, at FF (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Unit
+     - Tap
+     - Tree step, after repair
+     - Final, extracted
+   * - full
+     - first transpose
+     - ``delaynet_8_clk`` (one level up after repair)
+     - 78.4
+     - 81.0 to 87.8
+   * - full
+     - second transpose
+     - ``clknet_0_clk``
+     - 90.5
+     - 90.5 to 99.3
+   * - full
+     - masks
+     - ``delaynet_9_clk``
+     - 87.2
+     - 78.0 to 80.4
+   * - short
+     - first transpose
+     - ``delaynet_9_clk``
+     - 66.8
+     - 58.3 to 69.2
+   * - short
+     - second transpose
+     - ``clknet_0_clk``
+     - 94.2
+     - 92.2 to 100.3
+   * - short
+     - masks
+     - ``delaynet_9_clk`` (one level up after repair)
+     - 80.8
+     - 72.7 to 81.5
+
+The full outline meets the floor everywhere, and its memory inputs' worst hold at
+FF went from +23.8 to +48.6 ps, with 145.2 ps of setup into the memories at SS.
+In the short outline the first transpose's banks 1 and 3 end at 58.3 to 59.9 ps,
+so the report fails there and the miss stands in the pending list. Its tap net
+``delaynet_9_clk`` runs from the column of the tap's driver to both transposes'
+banks, and routing took 8.5 ps of the unit's advance, more than the 6 ps that
+we had allowed from release 1.0's full outline (there the final advance came
+2.6 ps above the estimate). Memory hold still passes at every input (worst +28.3
+ps at FF). A unit whose tap net spans the block keeps this sensitivity; a
+group driver next to the tap, with its own net to the unit, would cut it. We did
+not try that.
