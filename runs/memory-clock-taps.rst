@@ -149,10 +149,10 @@ The full outline meets the floor everywhere, and its memory inputs' worst hold a
 FF went from +23.8 to +48.6 ps, with 145.2 ps of setup into the memories at SS.
 In the short outline the first transpose's banks 1 and 3 end at 58.3 to 59.9 ps,
 so the report fails there and the miss stands in the pending list. Its tap net
-``delaynet_9_clk`` runs from the column of the tap's driver to both transposes'
-banks, and routing took 8.5 ps of the unit's advance, more than the 6 ps that
+``delaynet_9_clk`` also carries the masks' drivers, and routing took 8.5 ps of
+the unit's advance, more than the 6 ps that
 we had allowed from release 1.0's full outline (there the final advance came
 2.6 ps above the estimate). Memory hold still passes at every input (worst +28.3
-ps at FF). A unit whose tap net spans the block keeps this sensitivity; a
-group driver next to the tap, with its own net to the unit, would cut it. We did
-not try that.
+ps at FF). A shared tap net whose loads are far apart keeps this sensitivity
+to the route. A group driver next to the tap, with its own net to the unit,
+would take the unit off the shared net. We did not try that.
