@@ -43,8 +43,8 @@ was worked into the specification in the same way.
      - high
      - M7 straps join M6 and M8, with via cut pitches that meet the spacing rules.
      - ``check_power_grid`` in the CI flow run; sign-off grid and ir with 3 and
-       1.5 mW macros (run ``release-1.0``: grid passes, drop 1.61% and
-       1.66%).
+       1.5 mW macros (run ``release-1.1``: grid passes, drop 1.72% and
+       1.80%).
    * - R4
      - After reset the mask memories hold random words, so a tile with no mask
        loaded has no defined output.
@@ -62,7 +62,7 @@ was worked into the specification in the same way.
      - The bench checks ``out_valid`` low from reset to the first phase in every
        run, also in gate-level runs from random starts (sign-off gatesim on the
        synthesized and final netlists from three random starts and all ones,
-       run ``release-1.0``, both outlines).
+       run ``release-1.1``, both outlines).
    * - R6
      - With the reset pipelined, a tile start in the first cycle after reset reaches
        framing still in reset, and its samples then arrive outside any tile.
@@ -86,8 +86,9 @@ was worked into the specification in the same way.
      - medium
      - Advance of at least 60 ps at the fast corner.
      - Hold report at FF on every macro input after the clock tree; sign-off hold in
-       both modes (run ``release-1.0``: 1,307 timed macro inputs, none below
-       zero; the full outline's first transpose has 54.6 ps of advance at FF,
+       both modes (run ``release-1.1``: 1,307 timed macro inputs, none below
+       zero, worst +48.6 ps full and +28.3 ps short; the full outline's least
+       advance is 81.0 ps at FF, the short outline's first transpose has 58.3 ps,
        short of the 60 ps floor, and stands in the pending list).
    * - R9
      - An outline sized before the word width is chosen starts away from 50%
@@ -102,8 +103,8 @@ was worked into the specification in the same way.
      - medium
      - The flow repairs with an SDC that leaves ``scan_en`` free; the mode SDCs are
        for sign-off.
-     - Sign-off hold in mode ``shift`` at the fast corner (run ``release-1.0``,
-       both outlines).
+     - Sign-off hold in mode ``shift`` at the fast corner (run ``release-1.1``,
+       both outlines, +0.27 and +5.3 ps).
    * - S1
      - Packets had no start marker. A reset while the engine sends a mask packet, or
        a packet that starts in a tile's last cycle, makes a payload word the next
