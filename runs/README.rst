@@ -113,6 +113,38 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 router, 0 deck
      - 9,439
+   * - ``release-1.1``
+     - full outline: clean clone to GDS, ``make signoff`` (PASS)
+     - +35.8
+     - 0
+     - +0.27 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,434
+   * - ``release-1.1``
+     - short outline: ECO flow to GDS, ``make signoff-short`` (PASS)
+     - +30.7
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,451
+   * - ``memory-clock-taps``
+     - tree stage trial on release 1.0's placement
+     - +32.8
+     - 0
+     - +6.3 (FF, estimate)
+     - 
+     - 
+     - 
+   * - ``hold-margin``
+     - analysis of release 1.0's databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 
