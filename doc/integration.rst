@@ -12,7 +12,9 @@ The block comes in two outlines from the same frozen netlist: the full outline
 strip of the north edge to the eye-tracking accelerator. Figures here come from
 the views of both outlines made in run ``release-1.0`` (``runs/release-1.0.rst``),
 and ``make handoff-check`` passed on them. The Liberty models and the figures of
-the models come from run ``handoff-models``, made from the same databases.
+the models come from run ``handoff-models``, made from the same databases. The
+views of release 1.1 (run ``release-1.1``) pass ``make handoff-check`` and
+``make handoff-compare`` too.
 
 Hand-off views
 --------------
@@ -357,8 +359,10 @@ limit, a later latest output, an earlier earliest output), and the comparison
 fails if any arc is optimistic by more than 0.5 ps.
 
 The figures below come from run ``handoff-models``, which made the views from
-release 1.0's routed databases with sign-off's own extraction as the SPEF. They
-will be repeated on the databases of release 1.1.
+release 1.0's routed databases with sign-off's own extraction as the SPEF. On
+release 1.1's views, made from its own final SPEF, ``make handoff-compare``
+found every one of the 704 arcs of each outline between 0.0 and +1.0 ps (full)
+and 0.0 and +1.4 ps (short) pessimistic, none optimistic.
 
 .. list-table:: Pessimism of the models against the flat block, least to most (ps)
    :header-rows: 1
