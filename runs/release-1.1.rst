@@ -183,7 +183,9 @@ What failed or went unchecked
   Sign-off, which chooses it at each corner, read +0.27 ps. The hand-off SDCs
   also choose one reference for both corners (run ``spef-correlation``).
 * The ECO stage changed no net in either outline, so its whole-net window route
-  was exercised only by its own test (``flow-eco-test``) and not in this run.
+  and its check did not run in this release, and its test (``flow-eco-test``),
+  which needs a stage that changed a net, cannot run on these databases and was
+  not run here.
 * ``make handoff-compare-test`` ran after the compare (17:40, commit 6d33714): the
   comparison failed on release 1.0's models as it must.
 * The memory figures rest on typical-only memory views and are estimates.
