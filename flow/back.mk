@@ -36,12 +36,12 @@ flow-route: flow-global-route
 # limit on the extracted wires, in the functional mode at each corner, are split
 # and routed again. Extraction has a session of its own, before and after the
 # change, since it rewrites the wires of the database that it reads. The new
-# wires are routed in a cut-down copy in which every net that reaches beyond
-# the window is held as it was, merged back whole and checked against the
-# router's rules in the whole block. The stage fails on a new marker on a
-# changed net or new cell, and on a changed net that the window route did not
-# give all its wires. With no net over a limit, 5_eco.odb is a copy of
-# 5_route.odb.
+# wires are routed in a cut-down copy and every net that the route changed
+# is merged back whole, also one that reaches beyond the window. The result is
+# checked against the router's rules in the whole block, over a box that holds
+# every changed net. The stage fails on a new marker on a changed net or new
+# cell, and on a changed net that does not carry exactly the window route's
+# wires. With no net over a limit, 5_eco.odb is a copy of 5_route.odb.
 FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_common.sdc flow/config.mk flow/route.mk \
   flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/route_layers.tcl \
   flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/merge_eco.tcl \
@@ -59,9 +59,11 @@ flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=
 	RUN_LOG_NAME_STEM=5_eco_3_merge && \
 	ECO_NETS=5_eco_nets.txt ECO_ODB=5_route.odb ECO_DRC=5_eco_window_before.rpt $(1) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl RUN_LOG_NAME_STEM=5_eco_4_window_before && \
+	ECO_NETS=5_eco_nets.txt ECO_ODB=5_eco_window.odb ECO_DRC=5_eco_window_routed.rpt $(1) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl RUN_LOG_NAME_STEM=5_eco_4_window_routed && \
 	ECO_NETS=5_eco_nets.txt ECO_ODB=5_eco.odb ECO_DRC=5_eco_window_after.rpt \
-	ECO_DRC_BEFORE=5_eco_window_before.rpt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl \
-	RUN_LOG_NAME_STEM=5_eco_5_window_after && \
+	ECO_DRC_BEFORE=5_eco_window_before.rpt ECO_DRC_WINDOW=5_eco_window_routed.rpt $(1) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl RUN_LOG_NAME_STEM=5_eco_5_window_after && \
 	ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
 	ECO_NETS=5_eco_nets_left.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
 	RUN_LOG_NAME_STEM=5_eco_6_check
@@ -83,7 +85,7 @@ flow-eco-test: flow-eco
 	ECO_ODB_GOOD=$(FLOW_RESULTS)/5_eco.odb ECO_WINDOW=$(FLOW_RESULTS)/5_eco_window.txt ECO_ODB_BAD=$(FLOW_ECO_BAD).odb \
 	  $(FLOW_OPENROAD) tests/cases/eco_window_bad.tcl > $(FLOW_ECO_BAD)_edit.log
 	! ECO_NETS=5_eco_nets.txt ECO_ODB=5_eco_bad.odb ECO_DRC=5_eco_window_bad.rpt \
-	  ECO_DRC_BEFORE=5_eco_window_before.rpt $(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl \
+	  ECO_DRC_BEFORE=5_eco_window_before.rpt ECO_DRC_WINDOW=5_eco_window_routed.rpt $(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_window_bad > $(FLOW_ECO_BAD).log 2>&1
 	for rule in $$(sed -n 's/^# rules: //p' tests/cases/eco_window_bad.tcl); do \
 	  grep -q "$$rule" $(FLOW_ECO_BAD).log || { echo "check_window.tcl missed $$rule"; exit 1; }; \

@@ -113,6 +113,14 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 router, 0 deck
      - 9,439
+   * - ``route-eco-whole``
+     - routed-database ECO, short outline, release 1.0's split taken whole
+     - +29.0 (func)
+     - 
+     - +3.9 (func, FF)
+     - 
+     - 0 new router markers on changed nets
+     - 
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 

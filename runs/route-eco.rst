@@ -78,12 +78,13 @@ before the first pass.
 The stage
 ---------
 
-``flow-eco`` runs six short sessions between ``flow-route`` and
+``flow-eco`` runs seven short sessions between ``flow-route`` and
 ``flow-final``:
 
-1. ``extract_limits.tcl`` extracts ``5_route.odb`` into a SPEF, reads
-   ``constraints/dpac_func.sdc`` with both corners, and lists every net with a
-   pin over a slew or capacitance limit. It never writes the database.
+1. ``extract_limits.tcl`` extracts ``5_route.odb`` into a SPEF, with the kit's
+   V1 and V2 resistance, reads ``constraints/dpac_func.sdc`` with both corners,
+   and lists every net with a pin over a slew or capacitance limit. It never
+   writes the database.
 2. ``route_eco.tcl`` reads ``5_route.odb`` again. With no net listed it copies
    the database to ``5_eco.odb`` and stops. Otherwise it removes the fillers,
    starts an incremental global route, splits each listed net's loads in two
@@ -92,17 +93,22 @@ The stage
    the changed nets' wires and ends the incremental global route. It writes
    this as ``5_eco_edit.odb``. Then it cuts the block down to a window 5 um
    around the changed nets' guides, keeping every net that comes near the
-   window whole with all its cells, and routes there. DRT-1231 pins get their
-   nets' wires destroyed and the route starts again.
-3. ``merge_eco.tcl`` copies the new wires from the window into
-   ``5_eco_edit.odb``, places the fillers again, runs ``global_connect`` and
-   ``check_antennas``, and writes ``5_eco.odb``. Wires changed on a net that
-   reaches beyond the window are not taken, since the window did not hold all
-   that lies along it.
-4. ``check_window.tcl`` runs the router's rule check over the window in the
+   window whole with all its cells, and routes there in at most
+   ``FLOW_ECO_ROUTE_ITERATIONS`` passes. DRT-1231 pins get their nets' wires
+   destroyed and the route starts again.
+3. ``merge_eco.tcl`` copies the wires of every net that the window route
+   changed, whole, into ``5_eco_edit.odb``, also of a net that reaches beyond
+   the window, and grows the check box to hold them. It places the fillers
+   again, runs ``global_connect`` and ``check_antennas``, and writes
+   ``5_eco.odb``.
+4. ``check_window.tcl`` runs the router's rule check over the check box in the
    whole of ``5_route.odb``.
-5. It runs the same check in ``5_eco.odb`` and names the markers that are new.
-6. ``extract_limits.tcl`` extracts ``5_eco.odb`` and gives the figures after
+5. It runs the same check in the window route's own block.
+6. It runs the check in ``5_eco.odb``, names the markers that are new, and
+   fails on a new marker on a changed net or new cell that the window route's
+   block does not also show, or on a changed net that does not carry exactly
+   the window route's wires (record ``route-eco-whole``).
+7. ``extract_limits.tcl`` extracts ``5_eco.odb`` and gives the figures after
    the change.
 
 ``flow-final`` then copies ``5_eco.odb`` to ``6_1_fill.odb`` and runs the final
@@ -200,5 +206,8 @@ final report and GDS in 11 min 7 s (2.9 GB). Its report uses the flow SDC, where
 against 21.2, 2.7, 140.3 and 4.6 ps in the third run's own final report.
 
 Not run: the project's own checks and ``signoff``, so the sign-off DRC deck and
-LVS have not seen the ECO. The short outline's stage has not been run, nor has
+LVS have not seen the ECO. The figures above come from the stage as it then
+was. The merge that kept the old wires of nets reaching beyond the window was
+replaced later, because it let a window route's neighbours be routed against
+wires that the merge then dropped (record ``route-eco-whole``). The short outline's stage has not been run, nor has
 the stage's DRT-1231 retry, which no run needed.

@@ -31,9 +31,11 @@ proc markers {report} {
 }
 
 # The routed block has markers of its own once read back (a net's own
-# spacing, end-of-line keep-outs), which its router cleared in its session.
-# A new marker counts against the ECO when one of its nets has other wires
-# than in the routed block, or one of its cells is new.
+# spacing, end-of-line keep-outs), which its router cleared in its session,
+# and so has the window route's block. A new marker counts against the ECO
+# when one of its nets has other wires than in the routed block, or one of
+# its cells is new, unless the window route's block has it too and its
+# router did not leave it.
 if {[info exists ::env(ECO_DRC_BEFORE)]} {
   set block [ord::get_db_block]
   set routed_db [odb::dbDatabase_create]
@@ -64,14 +66,26 @@ if {[info exists ::env(ECO_DRC_BEFORE)]} {
   }
 
   set before [lmap marker [markers $::env(REPORTS_DIR)/$::env(ECO_DRC_BEFORE)] {lreplace $marker 1 1}]
+  set left [lmap marker [markers $::env(REPORTS_DIR)/5_eco_drc.rpt] {lreplace $marker 1 1}]
+  set routed {}
+  foreach marker [markers $::env(REPORTS_DIR)/$::env(ECO_DRC_WINDOW)] {
+    if {[lreplace $marker 1 1] ni $left} {
+      lappend routed $marker
+    }
+  }
   set after [markers $report]
   set new {}
   set eco {}
+  set own 0
   foreach marker $after {
     if {[lreplace $marker 1 1] in $before} {
       continue
     }
     lappend new $marker
+    if {$marker in $routed} {
+      incr own
+      continue
+    }
     foreach source [lindex $marker 1] {
       if {[changed_source $source]} {
         lappend eco $marker
@@ -80,13 +94,15 @@ if {[info exists ::env(ECO_DRC_BEFORE)]} {
     }
   }
   utl::info FLW 1002 "Router rule markers in the window: [llength $before] before the ECO,\
-    [llength $after] after it, [llength $new] new, [llength $eco] of them on changed nets or new cells."
+    [llength $after] after it, [llength $new] new, $own of them also in the window route's block,\
+    [llength $eco] others on changed nets or new cells."
   foreach marker $new {
-    utl::info FLW 1003 "New marker [lindex $marker 0] ([lindex $marker 1]) at [lindex $marker 2]."
+    set place [expr {$marker in $routed ? "also in the window route's block" : "new"}]
+    utl::info FLW 1003 "Marker [lindex $marker 0] ([lindex $marker 1]) at [lindex $marker 2], $place."
   }
 
   # Every net with other wires than in the routed block must carry exactly
-  # the wires of the window route, which held whole every net that it changed
+  # the wires of the window route, so that none is half old and half new
   set window_db [odb::dbDatabase_create]
   odb::read_db $window_db $::env(RESULTS_DIR)/5_eco_window.odb
   set window_block [[$window_db getChip] getBlock]

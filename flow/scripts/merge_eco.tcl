@@ -27,11 +27,13 @@ proc wire_data {wire} {
 
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt]
 lassign [gets $file] xmin ymin xmax ymax
+set changed [gets $file]
 close $file
 
-# Every net that the window route changed is taken whole. Nets that reach
-# beyond the window were held as special wires there, so none of them can
-# have changed, and a new wire outside the window stops the stage.
+# Every net that the window route changed is taken whole, also one that
+# reaches beyond the window. Its wires out there were routed past cells and
+# nets that the window left out, so the rule check after the merge covers a
+# box that holds every changed net.
 set merged {}
 set beyond {}
 foreach source [$window_block getNets] {
@@ -47,13 +49,16 @@ foreach source [$window_block getNets] {
   set item [odb::dbWirePathShape]
   $paths begin [$source getWire]
   set outside 0
-  while {!$outside && [$paths getNextPath $path]} {
+  while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
       if {[$shape xMin] < $xmin || [$shape yMin] < $ymin || [$shape xMax] > $xmax || [$shape yMax] > $ymax} {
         set outside 1
-        break
       }
+      set xmin [expr {min($xmin, [$shape xMin])}]
+      set ymin [expr {min($ymin, [$shape yMin])}]
+      set xmax [expr {max($xmax, [$shape xMax])}]
+      set ymax [expr {max($ymax, [$shape yMax])}]
     }
   }
   if {$outside} {
@@ -71,8 +76,15 @@ if {[llength $merged] > 12} {
 }
 utl::info FLW 1000 "Wires of [llength $merged] nets taken from the routing window: [join $shown {, }]."
 if {[llength $beyond]} {
-  utl::error FLW 1001 "Nets routed beyond the window: [join $beyond {, }]."
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 1001 "[llength $beyond] of them reach beyond the window and are checked in\
+    ([expr {$xmin / $dbu}] [expr {$ymin / $dbu}]) ([expr {$xmax / $dbu}] [expr {$ymax / $dbu}]) um:\
+    [join $beyond {, }]."
 }
+set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
+puts $file "$xmin $ymin $xmax $ymax"
+puts $file $changed
+close $file
 
 filler_placement $::env(FILL_CELLS)
 check_placement

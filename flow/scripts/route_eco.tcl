@@ -145,86 +145,11 @@ utl::info FLW 999 "Routing window ([expr {$xmin / $dbu}] [expr {$ymin / $dbu}])\
   ([expr {$xmax / $dbu}] [expr {$ymax / $dbu}]) um: [llength [$block getNets]] nets and\
   [llength [$block getInsts]] cells kept, [llength $dropped_nets] nets and $dropped_insts cells left out."
 
-# Nets that reach beyond the window are held: each becomes obstructions in
-# the shapes of its wires, and the net itself goes. Their wires outside the
-# window run past cells and nets that were left out, so a change there could
-# not be checked, and a net changed only inside would come back half old and
-# half new. Held as special nets instead, they crashed the router on exit.
-set held 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || $net in $changed || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set shapes {}
-  set beyond 0
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set item [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {[$shape xMin] < $xmin || [$shape yMin] < $ymin || [$shape xMax] > $xmax || [$shape yMax] > $ymax} {
-        set beyond 1
-      }
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        foreach box [$via getBoxes] {
-          lappend shapes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-        }
-      } else {
-        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  if {!$beyond} {
-    continue
-  }
-
-  # The path shapes leave out the router's patches. The decoder gives each
-  # patch's layer and the point it hangs on, the raw opcodes its offsets.
-  set wire [$net getWire]
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set anchors {}
-  while {[set code [$decoder next]] != 12} {
-    if {$code == 4 || $code == 5} {
-      set point [lrange [$decoder getPoint] 0 1]
-    } elseif {$code == 8} {
-      lappend anchors [list [$decoder getLayer] {*}$point]
-    }
-  }
-  set index 0
-  for {set opcode 0} {$opcode < [$wire length]} {incr opcode} {
-    if {([$wire getOpcode $opcode] & 31) != 14} {
-      continue
-    }
-    lassign [lindex $anchors $index] layer x y
-    lassign [lmap offset {0 1 2 3} {$wire getData [expr {$opcode + $offset}]}] dx1 dy1 dx2 dy2
-    lappend shapes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-    incr index
-  }
-  if {$index != [llength $anchors]} {
-    utl::error FLW 991 "Net [$net getName]: [llength $anchors] patches decoded, $index encoded."
-  }
-  odb::dbNet_destroy $net
-  foreach shape $shapes {
-    odb::dbObstruction_create $block {*}$shape
-  }
-  incr held
-}
-utl::info FLW 990 "$held nets reaching beyond the window held as fixed shapes."
-
 # A pin that loses its access points stops the router (DRT-1231), also on nets
 # that were not changed. Their wires go too, and the route starts again.
-# The passes are capped because markers that the held nets already had in the
-# routed block cannot be cleared, and each pass over them took 3 minutes. The
-# window check in the whole block decides.
+# The passes are capped. In a window where the router could not clear every
+# marker, each pass after the sixth took about 3 minutes, and the window
+# check in the whole block decides in any case.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
@@ -240,13 +165,13 @@ for {set attempt 1} {1} {incr attempt} {
   }
   foreach {line name} $pins {
     set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
-    if {$net eq "NULL"} {
-      utl::error FLW 992 "No access to pin $name, whose net reaches beyond the window and is held."
-    }
     utl::warn FLW 989 "No access to pin $name: net [$net getName] is routed again."
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+if {![file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
+  close [open $::env(REPORTS_DIR)/5_eco_drc.rpt w]
 }
 write_db $::env(RESULTS_DIR)/5_eco_window.odb
