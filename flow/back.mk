@@ -42,18 +42,35 @@ flow-route: flow-global-route
 # every changed net. The stage fails on a new marker on a changed net or new
 # cell, and on a changed net that does not carry exactly the window route's
 # wires. With no net over a limit, 5_eco.odb is a copy of 5_route.odb.
-FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_common.sdc flow/config.mk flow/route.mk \
+FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_flow.sdc constraints/dpac_common.sdc \
+  flow/config.mk flow/cts.mk flow/route.mk \
   flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/route_layers.tcl \
   flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/merge_eco.tcl \
   flow/scripts/check_window.tcl
 FLOW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
 FLOW_ECO_ROUTE_ITERATIONS = 8
+FLOW_ECO_WINDOW_LIMIT = 25
+
+# Hold repair on the extraction (FLOW_ECO_HOLD = 1), with the flow SDC at both
+# corners. An empty margin takes the flow's HOLD_SLACK_MARGIN. The setup margin
+# keeps room for the difference between the new nets' estimates and their
+# extraction. The last session times the result with the same SDC. Hold
+# buffers spread over the core make a window over nearly all of it, which
+# the stage refuses (FLOW_ECO_WINDOW_LIMIT, percent of the core), so the
+# round is off by default.
+FLOW_ECO_HOLD = 0
+FLOW_ECO_HOLD_MARGIN =
+FLOW_ECO_HOLD_SETUP_MARGIN = 10
+FLOW_ECO_HOLD_SDC = constraints/dpac_flow.sdc
 
 # $(call flow_eco_steps,ORFS make command)
 flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=5_route.spef \
 	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
 	RUN_LOG_NAME_STEM=5_eco_1_extract && \
-	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) $(1) run \
+	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) \
+	ECO_WINDOW_LIMIT=$(FLOW_ECO_WINDOW_LIMIT) \
+	ECO_HOLD=$(FLOW_ECO_HOLD) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) \
+	ECO_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) ECO_SPEF=5_route.spef $(1) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_eco_2_route && \
 	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/merge_eco.tcl \
 	RUN_LOG_NAME_STEM=5_eco_3_merge && \
@@ -66,7 +83,10 @@ flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl RUN_LOG_NAME_STEM=5_eco_5_window_after && \
 	ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
 	ECO_NETS=5_eco_nets_left.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
-	RUN_LOG_NAME_STEM=5_eco_6_check
+	RUN_LOG_NAME_STEM=5_eco_6_check \
+	$(if $(filter 1,$(FLOW_ECO_HOLD)),&& ECO_SDC=$(FLOW_ECO_HOLD_SDC) ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
+	ECO_SPEF_READ=1 ECO_NETS=5_eco_nets_flow.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
+	RUN_LOG_NAME_STEM=5_eco_7_timing)
 
 flow-eco: flow-route
 	$(FLOW_STAGE) eco $(FLOW_STAMPS) \
@@ -80,7 +100,7 @@ flow-eco: flow-route
 FLOW_ECO_BAD = $(FLOW_RESULTS)/5_eco_bad
 .PHONY: flow-eco-test
 flow-eco-test: flow-eco
-	test -s $(FLOW_RESULTS)/5_eco_nets.txt || \
+	test -f $(FLOW_RESULTS)/5_eco_window.txt || \
 	  { echo "the ECO stage in $(FLOW_RESULTS) changed nothing, so its window check cannot be tested there"; exit 1; }
 	ECO_ODB_GOOD=$(FLOW_RESULTS)/5_eco.odb ECO_WINDOW=$(FLOW_RESULTS)/5_eco_window.txt ECO_ODB_BAD=$(FLOW_ECO_BAD).odb \
 	  $(FLOW_OPENROAD) tests/cases/eco_window_bad.tcl > $(FLOW_ECO_BAD)_edit.log

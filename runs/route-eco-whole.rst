@@ -155,6 +155,73 @@ either, and wrote ``5_eco.odb`` as a byte-for-byte copy of ``5_route.odb`` (8 mi
     [INFO FLW-0977] fast: 0 pins over the slew limit (worst 210.96 ps at u_fft_row_inv/g_inverse.u_twiddle_fine/_06955_/A, limit 320.00 ps), 0 over the capacitance limit; setup WNS 391.1 ps, hold WNS 2.1 ps.
     [INFO FLW-0979] No net over a limit: the routed database is kept.
 
+With the hold round's code in place and ``FLOW_ECO_HOLD`` at its default of 0,
+the same command gave the same figures and again a copy of ``5_route.odb`` (7 min
+57 s, 1.9 GB, exit 0).
+
+Hold repair on the extraction
+-----------------------------
+
+Sign-off reads hold at FF at +3.6 ps (full outline) and +3.9 ps (short), while
+the flow repairs hold to a 10 ps margin (``HOLD_SLACK_MARGIN``) on estimates
+before routing. With ``FLOW_ECO_HOLD=1`` the stage's route session reads the
+first session's extraction at both corners (kit's cut resistance),
+``constraints/dpac_flow.sdc`` with ``scan_en`` free, and runs ``repair_timing
+-hold -hold_margin`` with ``FLOW_ECO_HOLD_MARGIN`` (empty takes
+``HOLD_SLACK_MARGIN``) and ``-setup_margin 10``. The new and resized cells are
+legalized with every other cell locked, their nets are destroyed, and the
+window route, merge and checks follow as for a split. A last session times
+``5_eco.spef`` with the same SDC.
+
+On the full outline (``make flow-eco -o flow-route FLOW_ECO_HOLD=1``)::
+
+    [INFO FLW-0993] Before hold repair at slow: setup WNS 33.7 ps, hold WNS 16.6 ps.
+    [INFO FLW-0993] Before hold repair at fast: setup WNS 391.1 ps, hold WNS 2.1 ps.
+    [INFO RSZ-0046] Found 63 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 60 hold buffers.
+    [INFO FLW-0994] After hold repair at slow, new nets estimated: setup WNS 33.7 ps, hold WNS 24.6 ps.
+    [INFO FLW-0994] After hold repair at fast, new nets estimated: setup WNS 391.1 ps, hold WNS 10.0 ps.
+    [INFO FLW-0995] Hold repair: 64 cells added, 0 resized, 127 nets to route.
+    [INFO FLW-0999] Routing window (7 -5) (207 128) um: 69144 nets and 73254 cells kept, 908 nets and 928 cells left out.
+
+Most of the 63 endpoints are scan inputs (``SI``), so shift-mode hold is what
+the extraction takes below the margin. Legalization moved the buffers by 0.9 um
+at most. The database holds 64 new cells against the 60 buffers that
+``RSZ-0032`` reports, and the other four were not looked at.
+
+.. list-table:: Full outline, extraction of release 1.0's ``5_route.odb``, flow SDC
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after repair, new nets estimated
+   * - Hold WNS at FF
+     - +2.1 ps
+     - +10.0 ps
+   * - Hold WNS at SS
+     - +16.6 ps
+     - +24.6 ps
+   * - Setup WNS at SS
+     - +33.7 ps
+     - +33.7 ps
+   * - Cells added
+     - 
+     - 60 hold buffers (64 new cells)
+
+The buffers lie all over the core, so one window holds all of it. The first
+run routed that window, which is the whole block: track assignment went over
+466,290 wires, the session reached 25.1 GB and was killed (signal 9) 45 minutes
+into the stage, while other sign-off runs shared the machine. The route session now refuses a window
+over more than ``FLOW_ECO_WINDOW_LIMIT`` (25%) of the core::
+
+    [ERROR FLW-0998] The routing window covers 106% of the core, more than the stage's limit of 25%.
+
+That run took 6 min 24 s and 2.4 GB up to the error. The hold round is
+therefore off by default, and it has no routed result: hold on an extraction of
+the repaired block, setup after it, and the window check are not known. It
+needs windows of their own for groups of nearby buffers, routed together in one
+cut-down block, with the merge and check taken over each.
+
 The failing input
 -----------------
 
@@ -174,6 +241,11 @@ FLOW_WORK=build/eco-short-split``, exit 0) the edit shorted ``net12758`` to
     [WARNING FLW-1006] Nets changed outside the window route: u_encode/_00014_, net12758.
     [WARNING FLW-1004] 7 router rule markers on the ECO's nets or cells, see .../5_eco_window_bad.rpt.
     [ERROR FLW-1007] The ECO's wires fail the window check.
+
+The hand run and this test were repeated with the hold round's code in place
+(15 min 40 s, same figures and verdicts; the test took 193 s). On the full
+outline, where the stage changed nothing, ``make flow-eco-test -o flow-eco``
+stops with exit code 2 and says that the check cannot be tested there.
 
 What was not checked
 --------------------

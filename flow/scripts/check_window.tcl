@@ -1,9 +1,7 @@
 # Router rule check over the ECO's routing window, in the whole block
 
-set list [open $::env(RESULTS_DIR)/$::env(ECO_NETS)]
-set names [split [string trim [read $list]] \n]
-close $list
-if {[llength $names] == 0} {
+# route_eco.tcl leaves a window only when it changed the block
+if {![file exists $::env(RESULTS_DIR)/5_eco_window.txt]} {
   exit 0
 }
 

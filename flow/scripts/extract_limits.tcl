@@ -8,10 +8,13 @@ source $::env(LAYER_PARASITICS_FILE)
 # Extraction reorders every net's wires and drops the router's patches. A
 # detailed route on such a database routes most of the design again, so this
 # session writes the SPEF and the list of failing nets, never the database.
-define_process_corner -ext_model_index 0 X
-source [file join [file dirname [info script]] extraction_rc.tcl]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+# With ECO_SPEF_READ it times an extraction made before.
+if {![env_var_exists_and_non_empty ECO_SPEF_READ]} {
+  define_process_corner -ext_model_index 0 X
+  source [file join [file dirname [info script]] extraction_rc.tcl]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+}
 
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)

@@ -1,10 +1,8 @@
 # ECO on the routed database: the wires routed in route_eco.tcl's window go
 # back into the edited block, then fill
 
-set list [open $::env(RESULTS_DIR)/$::env(ECO_NETS)]
-set names [split [string trim [read $list]] \n]
-close $list
-if {[llength $names] == 0} {
+# route_eco.tcl leaves a window only when it changed the block
+if {![file exists $::env(RESULTS_DIR)/5_eco_window.txt]} {
   exit 0
 }
 

@@ -1,17 +1,19 @@
 # ECO on the routed database: split the nets over a slew or capacitance limit,
-# then route only the changed nets again
+# repair hold on the extraction if asked, then route only the changed nets again
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+file delete -force $::env(RESULTS_DIR)/5_eco_window.txt
 
 # Failing nets, from the extraction check
 set list [open $::env(RESULTS_DIR)/$::env(ECO_NETS)]
 set names [split [string trim [read $list]] \n]
 close $list
-if {[llength $names] == 0} {
+set hold [expr {[env_var_exists_and_non_empty ECO_HOLD] && $::env(ECO_HOLD)}]
+if {[llength $names] == 0 && !$hold} {
   utl::info FLW 979 "No net over a limit: the routed database is kept."
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
   exit 0
@@ -20,12 +22,71 @@ if {[llength $names] == 0} {
 remove_fillers
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
+set changed {}
+set buffers {}
+
+# Hold repair on the extraction of the routed block, at both corners and with
+# scan_en free. The flow repaired hold to the same margin on estimates, and
+# the routed wires took part of it away.
+if {$hold} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_HOLD_SDC)
+  set margin $::env(HOLD_SLACK_MARGIN)
+  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    set margin $::env(ECO_HOLD_MARGIN)
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 993 "Before hold repair at $corner:\
+      setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
+      hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps."
+  }
+
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
+
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 994 "After hold repair at $corner, new nets estimated:\
+      setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
+      hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps."
+  }
+
+  # New and resized cells move and their nets are routed again
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]} {
+      if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+        continue
+      }
+      incr resized
+    }
+    lappend buffers $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $changed} {
+        lappend changed $net
+      }
+    }
+  }
+  utl::info FLW 995 "Hold repair: [expr {[llength $buffers] - $resized}] cells added, $resized resized,\
+    [llength $changed] nets to route."
+  if {[llength $buffers] == 0 && [llength $names] == 0} {
+    utl::info FLW 996 "Nothing to change: the routed database is kept."
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+    exit 0
+  }
+}
 
 # Split each net's loads in two halves along the longer side of their box,
 # each half behind a new buffer at its centre
 set dbu [$block getDbUnitsPerMicron]
-set changed {}
-set buffers {}
 foreach name $names {
   set net [$block findNet $name]
   set loads {}
@@ -43,7 +104,9 @@ foreach name $names {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
   set half [expr {[llength $loads] / 2}]
-  lappend changed $net
+  if {$net ni $changed} {
+    lappend changed $net
+  }
   foreach group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
@@ -56,10 +119,14 @@ foreach name $names {
   utl::info FLW 987 "Net $name split into $half and [llength $group] loads."
 }
 
-# Only the new buffers may move
+# Only the new and resized cells may move
+set moving [dict create]
+foreach inst $buffers {
+  dict set moving $inst 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $buffers} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -74,8 +141,11 @@ foreach net $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 988 "[llength $buffers] buffers added, [llength $changed] nets to route:\
-  [join [lmap net $changed {$net getName}] {, }]."
+set shown [lmap net [lrange $changed 0 11] {$net getName}]
+if {[llength $changed] > 12} {
+  lappend shown ...
+}
+utl::info FLW 988 "[llength $buffers] cells placed, [llength $changed] nets to route: [join $shown {, }]."
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/5_eco_edit.odb
 
@@ -94,6 +164,16 @@ set xmin [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}
 set ymin [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}]
 set xmax [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}]
 set ymax [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]
+
+# A window over most of the core is a full detailed route. One over the whole
+# full-size core, for 60 hold buffers spread across it, passed 25 GB in track
+# assignment and was killed.
+set core [$block getCoreArea]
+set share [expr {100.0 * ($xmax - $xmin) * ($ymax - $ymin) / ([$core dx] * double([$core dy]))}]
+if {$share > $::env(ECO_WINDOW_LIMIT)} {
+  utl::error FLW 998 "The routing window covers [format %.0f $share]% of the core,\
+    more than the stage's limit of $::env(ECO_WINDOW_LIMIT)%."
+}
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
 puts $file "$xmin $ymin $xmax $ymax"
 puts $file [lmap net $changed {$net getName}]
