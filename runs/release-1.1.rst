@@ -185,7 +185,15 @@ What failed or went unchecked
 * The ECO stage changed no net in either outline, so its whole-net window route
   and its check did not run in this release, and its test (``flow-eco-test``),
   which needs a stage that changed a net, cannot run on these databases and was
-  not run here.
+  not run here. This release's ECO stage ran with the scripts of commit 182ac54,
+  which held nets across the window as obstructions. The scripts that landed
+  after the release take every changed net whole instead (run
+  ``route-eco-whole``); on release 1.0's full outline they also kept the routed
+  database byte for byte, and on its short outline they brought the split clock
+  net back whole with no new marker. A clean rebuild reruns the ECO stage with
+  them; with no net over a limit it keeps the routed database as this release
+  did. Their optional hold round (``FLOW_ECO_HOLD``) is off, and it has no routed
+  result.
 * ``make handoff-compare-test`` ran after the compare (17:40, commit 6d33714): the
   comparison failed on release 1.0's models as it must.
 * The memory figures rest on typical-only memory views and are estimates.
