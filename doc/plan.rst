@@ -343,7 +343,8 @@ net changes by up to 9 ps. Endpoints that global route left between 11 and 20 ps
 lose up to 14 ps by sign-off (run ``hold-margin``). A margin of about 22 ps at
 global route would bring the 10 ps to sign-off at the price of some thousands of
 hold buffers. The cure is a last repair on the routed block's extraction, which
-equals sign-off's, and it is not in the flow yet.
+equals sign-off's. The ECO stage has it as an option, which stays off until its
+buffers can be routed in several small windows.
 
 Memory clocking. The macros have only a typical timing view with 50 ps of hold on
 their inputs at every corner. We clock them ahead of the register tree, with an

@@ -117,8 +117,13 @@ only at about 22 ps (8 ps plus the worst loss of 13.6 ps), which by the measured
 losses pulls some 4,300 to 10,500 endpoints into repair; we did not run it. The
 fix is a last hold repair on the routed block's extraction, which equals
 sign-off's (run ``spef-correlation``), with the new buffers routed in the ECO
-stage's window. That round was designed but not built in this release, because
-the window route takes only split nets so far.
+stage's window. The round is in the ECO stage as an option (``FLOW_ECO_HOLD``,
+off). On release 1.0's full outline it took hold at FF from +2.1 to +10.0 ps on
+the extraction with estimates for the new nets, with 60 buffers and setup at SS
+unchanged at +33.7 ps. The buffers lie all over the core, so the one window
+covered the whole block, and its route was stopped at 25.1 GB. The stage now
+refuses a window over 25% of the core (FLW-0998). The round needs several small
+windows in one cut-down block before it can run (run ``route-eco-whole``).
 
 What was not checked: the tree stage's placement estimate against extraction,
 hold at SS on these endpoints, and a 0.6 ps difference between our reading of the
