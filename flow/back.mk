@@ -46,7 +46,7 @@ FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_flow.sdc constraint
   flow/config.mk flow/cts.mk flow/route.mk \
   flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/route_layers.tcl \
   flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/merge_eco.tcl \
-  flow/scripts/check_window.tcl
+  flow/scripts/check_window.tcl flow/scripts/eco_windows.tcl
 FLOW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
 FLOW_ECO_ROUTE_ITERATIONS = 8
 FLOW_ECO_WINDOW_LIMIT = 25

@@ -8,10 +8,26 @@ if {![file exists $::env(RESULTS_DIR)/5_eco_window.txt]} {
 read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
 source [file join [file dirname [info script]] route_layers.tcl]
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt]
-set box [gets $file]
+set boxes [gets $file]
 close $file
+
+# One check for each box, the reports joined in box order
 set report $::env(REPORTS_DIR)/$::env(ECO_DRC)
-drt::check_drc -box $box -output_file $report
+set joined [open $report w]
+set index 0
+foreach box $boxes {
+  set part $report.[incr index]
+  file delete -force $part
+  drt::check_drc -box $box -output_file $part
+  if {[file exists $part]} {
+    set file [open $part]
+    puts -nonewline $joined [read $file]
+    close $file
+    file delete $part
+  }
+}
+close $joined
+utl::info FLW 1009 "Router rules checked in [llength $boxes] boxes."
 
 # Markers as {type sources box}
 proc markers {report} {

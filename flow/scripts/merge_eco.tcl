@@ -23,15 +23,17 @@ proc wire_data {wire} {
   return $data
 }
 
+source [file join [file dirname [info script]] eco_windows.tcl]
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt]
-lassign [gets $file] xmin ymin xmax ymax
+set windows [gets $file]
 set changed [gets $file]
 close $file
+set boxes $windows
 
 # Every net that the window route changed is taken whole, also one that
-# reaches beyond the window. Its wires out there were routed past cells and
-# nets that the window left out, so the rule check after the merge covers a
-# box that holds every changed net.
+# reaches beyond the windows. Its wires out there were routed past cells and
+# nets that the windows left out, so the rule check after the merge covers
+# the windows and a box around each such net.
 set merged {}
 set beyond {}
 foreach source [$window_block getNets] {
@@ -47,11 +49,15 @@ foreach source [$window_block getNets] {
   set item [odb::dbWirePathShape]
   $paths begin [$source getWire]
   set outside 0
+  set xmin ""
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
-      if {[$shape xMin] < $xmin || [$shape yMin] < $ymin || [$shape xMax] > $xmax || [$shape yMax] > $ymax} {
+      if {![eco_inside $windows [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
         set outside 1
+      }
+      if {$xmin eq ""} {
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] xmin ymin xmax ymax
       }
       set xmin [expr {min($xmin, [$shape xMin])}]
       set ymin [expr {min($ymin, [$shape yMin])}]
@@ -61,6 +67,7 @@ foreach source [$window_block getNets] {
   }
   if {$outside} {
     lappend beyond [$net getName]
+    lappend boxes [list $xmin $ymin $xmax $ymax]
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -73,14 +80,14 @@ if {[llength $merged] > 12} {
   lappend shown ...
 }
 utl::info FLW 1000 "Wires of [llength $merged] nets taken from the routing window: [join $shown {, }]."
+set boxes [eco_merge_boxes $boxes]
 if {[llength $beyond]} {
   set dbu [$block getDbUnitsPerMicron]
-  utl::info FLW 1001 "[llength $beyond] of them reach beyond the window and are checked in\
-    ([expr {$xmin / $dbu}] [expr {$ymin / $dbu}]) ([expr {$xmax / $dbu}] [expr {$ymax / $dbu}]) um:\
-    [join $beyond {, }]."
+  utl::info FLW 1001 "[llength $beyond] of them reach beyond the windows and are checked in\
+    [llength $boxes] boxes: [join $beyond {, }]."
 }
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
-puts $file "$xmin $ymin $xmax $ymax"
+puts $file $boxes
 puts $file $changed
 close $file
 

@@ -152,38 +152,52 @@ write_db $::env(RESULTS_DIR)/5_eco_edit.odb
 # The changed nets are routed in a copy cut down to their surroundings, and
 # merge_eco.tcl brings the new wires back. On the whole block, the router's
 # first passes build every region with all its nets even when only a few are
-# unrouted, which took as much memory as the original routing.
+# unrouted, which took as much memory as the original routing. Each changed
+# net gives a window around its guides; windows that touch become one. Hold
+# buffers spread over the core so give many small windows, not one over all.
+source [file join [file dirname [info script]] eco_windows.tcl]
 set margin [expr {5 * $dbu}]
-set boxes {}
+set windows {}
 foreach net $changed {
-  foreach guide [$net getGuides] {
-    lappend boxes [$guide getBox]
+  set boxes [lmap guide [$net getGuides] {$guide getBox}]
+  if {[llength $boxes] == 0} {
+    utl::error FLW 997 "Changed net [$net getName] has no route guide."
   }
+  lappend windows [list \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
 }
-set xmin [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}]
-set ymin [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}]
-set xmax [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}]
-set ymax [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]
+set windows [eco_merge_boxes $windows]
 
-# A window over most of the core is a full detailed route. One over the whole
-# full-size core, for 60 hold buffers spread across it, passed 25 GB in track
-# assignment and was killed.
+# Windows over most of the core are a full detailed route. One window over
+# the whole full-size core, for 60 hold buffers spread across it, passed
+# 25 GB in track assignment and was killed.
 set core [$block getCoreArea]
-set share [expr {100.0 * ($xmax - $xmin) * ($ymax - $ymin) / ([$core dx] * double([$core dy]))}]
+set share [expr {100.0 * [eco_area $windows] / ([$core dx] * double([$core dy]))}]
 if {$share > $::env(ECO_WINDOW_LIMIT)} {
-  utl::error FLW 998 "The routing window covers [format %.0f $share]% of the core,\
+  utl::error FLW 998 "The [llength $windows] routing windows cover [format %.0f $share]% of the core,\
     more than the stage's limit of $::env(ECO_WINDOW_LIMIT)%."
 }
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
-puts $file "$xmin $ymin $xmax $ymax"
+puts $file $windows
 puts $file [lmap net $changed {$net getName}]
 close $file
+set bounds [list [tcl::mathfunc::min {*}[lmap box $windows {lindex $box 0}]] \
+  [tcl::mathfunc::min {*}[lmap box $windows {lindex $box 1}]] \
+  [tcl::mathfunc::max {*}[lmap box $windows {lindex $box 2}]] \
+  [tcl::mathfunc::max {*}[lmap box $windows {lindex $box 3}]]]
 proc in_window {box} {
-  global xmin ymin xmax ymax
-  expr {[$box xMax] >= $xmin && [$box xMin] <= $xmax && [$box yMax] >= $ymin && [$box yMin] <= $ymax}
+  global windows bounds
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  expr {[eco_touches [list $bounds] $x1 $y1 $x2 $y2] && [eco_touches $windows $x1 $y1 $x2 $y2]}
 }
 
-# Nets near the window stay whole, with all their cells, and the rest goes
+# Nets near a window stay whole, with all their cells, and the rest goes
 set kept_insts [dict create]
 set dropped_nets {}
 foreach net [$block getNets] {
@@ -221,9 +235,10 @@ foreach inst [$block getInsts] {
     incr dropped_insts
   }
 }
-utl::info FLW 999 "Routing window ([expr {$xmin / $dbu}] [expr {$ymin / $dbu}])\
-  ([expr {$xmax / $dbu}] [expr {$ymax / $dbu}]) um: [llength [$block getNets]] nets and\
-  [llength [$block getInsts]] cells kept, [llength $dropped_nets] nets and $dropped_insts cells left out."
+utl::info FLW 999 "[llength $windows] routing windows over [format %.1f $share]% of the core:\
+  [llength [$block getNets]] nets and [llength [$block getInsts]] cells kept,\
+  [llength $dropped_nets] nets and $dropped_insts cells left out."
+utl::info FLW 1008 "Routing windows in um: [eco_boxes_um $windows $dbu]."
 
 # A pin that loses its access points stops the router (DRT-1231), also on nets
 # that were not changed. Their wires go too, and the route starts again.

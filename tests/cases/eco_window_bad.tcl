@@ -1,12 +1,12 @@
 # An ECO result with a changed net shorted to its neighbour in the window and
-# a net across the window edge given one more path, which the after-check of
+# a net across the edge of the first window given one more path, which the after-check of
 # check_window.tcl must both report
 # rules: FLW-1004 FLW-1006 FLW-1007
 
 read_db $::env(ECO_ODB_GOOD)
 set block [ord::get_db_block]
 set file [open $::env(ECO_WINDOW)]
-lassign [gets $file] xmin ymin xmax ymax
+lassign [lindex [gets $file] 0] xmin ymin xmax ymax
 set changed [gets $file]
 close $file
 
