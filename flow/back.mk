@@ -34,31 +34,40 @@ flow-route: flow-global-route
 
 # ECO on the routed database: the nets with a pin over a slew or capacitance
 # limit on the extracted wires, in the functional mode at each corner, are split
-# and routed again. Extraction has a session of its own, before and after the
-# change, since it rewrites the wires of the database that it reads. The new
-# wires are routed in a cut-down copy and every net that the route changed
-# is merged back whole, also one that reaches beyond the window. The result is
-# checked against the router's rules in the whole block, over a box that holds
-# every changed net. The stage fails on a new marker on a changed net or new
-# cell, and on a changed net that does not carry exactly the window route's
-# wires. With no net over a limit, 5_eco.odb is a copy of 5_route.odb.
+# and routed again; a memory group under the clock advance floor takes its
+# clock one level up the tree; hold is repaired on the extraction. Extraction
+# has a session of its own, before and after the change, since it rewrites the
+# wires of the database that it reads. The new wires are routed in a cut-down
+# copy that keeps what lies near windows around the changed nets, and every
+# net that the route changed is merged back whole, also one that reaches
+# beyond the windows. The result is checked against the router's rules in the
+# whole block, over the windows and every changed net. The stage fails on a
+# new marker on a changed net or new cell, and on a changed net that does not
+# carry exactly the window route's wires. With nothing to change, 5_eco.odb
+# is a copy of 5_route.odb.
 FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_flow.sdc constraints/dpac_common.sdc \
   flow/config.mk flow/cts.mk flow/route.mk \
   flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/route_layers.tcl \
   flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/merge_eco.tcl \
-  flow/scripts/check_window.tcl flow/scripts/eco_windows.tcl
+  flow/scripts/check_window.tcl flow/scripts/eco_windows.tcl flow/scripts/cts_arrival.tcl
 FLOW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
 FLOW_ECO_ROUTE_ITERATIONS = 8
 FLOW_ECO_WINDOW_LIMIT = 25
 
+# Memory clocks on the extraction: a memory group clocked less than
+# FLOW_ECO_MEMORY_FLOOR ps ahead of the registers' mean at FF (the plan's
+# floor, as in the clock report) takes its clock one level up the tree.
+# Empty skips the check.
+FLOW_ECO_MEMORY_FLOOR = 60
+
 # Hold repair on the extraction (FLOW_ECO_HOLD = 1), with the flow SDC at both
 # corners. An empty margin takes the flow's HOLD_SLACK_MARGIN. The setup margin
 # keeps room for the difference between the new nets' estimates and their
-# extraction. The last session times the result with the same SDC. Hold
-# buffers spread over the core make a window over nearly all of it, which
-# the stage refuses (FLOW_ECO_WINDOW_LIMIT, percent of the core), so the
-# round is off by default.
-FLOW_ECO_HOLD = 0
+# extraction. The last session times the result with the same SDC. Each
+# changed net is routed in a window around its guides (route_eco.tcl), and
+# the stage refuses windows over more than FLOW_ECO_WINDOW_LIMIT percent of
+# the core.
+FLOW_ECO_HOLD = 1
 FLOW_ECO_HOLD_MARGIN =
 FLOW_ECO_HOLD_SETUP_MARGIN = 10
 FLOW_ECO_HOLD_SDC = constraints/dpac_flow.sdc
@@ -70,7 +79,7 @@ flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=
 	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) \
 	ECO_WINDOW_LIMIT=$(FLOW_ECO_WINDOW_LIMIT) \
 	ECO_HOLD=$(FLOW_ECO_HOLD) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) \
-	ECO_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) ECO_SPEF=5_route.spef $(1) run \
+	ECO_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) ECO_MEMORY_FLOOR=$(FLOW_ECO_MEMORY_FLOOR) ECO_SPEF=5_route.spef $(1) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_eco_2_route && \
 	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/merge_eco.tcl \
 	RUN_LOG_NAME_STEM=5_eco_3_merge && \
@@ -84,7 +93,7 @@ flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=
 	ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
 	ECO_NETS=5_eco_nets_left.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
 	RUN_LOG_NAME_STEM=5_eco_6_check \
-	$(if $(filter 1,$(FLOW_ECO_HOLD)),&& ECO_SDC=$(FLOW_ECO_HOLD_SDC) ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
+	$(if $(filter 1,$(FLOW_ECO_HOLD))$(FLOW_ECO_MEMORY_FLOOR),&& ECO_SDC=$(FLOW_ECO_HOLD_SDC) ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
 	ECO_SPEF_READ=1 ECO_NETS=5_eco_nets_flow.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
 	RUN_LOG_NAME_STEM=5_eco_7_timing)
 

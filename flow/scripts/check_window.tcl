@@ -10,24 +10,53 @@ source [file join [file dirname [info script]] route_layers.tcl]
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt]
 set boxes [gets $file]
 close $file
+source [file join [file dirname [info script]] eco_windows.tcl]
 
-# One check for each box, the reports joined in box order
+# The check runs box by box over the windows' rectangles, and the markers
+# that touch a rectangle count, each once
 set report $::env(REPORTS_DIR)/$::env(ECO_DRC)
-set joined [open $report w]
-set index 0
-foreach box $boxes {
-  set part $report.[incr index]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set checks [eco_check_boxes $boxes]
+set seen [dict create]
+set dropped 0
+set out [open $report w]
+foreach check $checks {
+  set part $report.part
   file delete -force $part
-  drt::check_drc -box $box -output_file $part
-  if {[file exists $part]} {
-    set file [open $part]
-    puts -nonewline $joined [read $file]
-    close $file
-    file delete $part
+  drt::check_drc -box $check -output_file $part
+  if {![file exists $part]} {
+    continue
+  }
+  set file [open $part]
+  set lines [split [read $file] \n]
+  close $file
+  file delete $part
+  set entry {}
+  foreach line [concat $lines [list {violation type: end}]] {
+    if {[string match "violation type:*" $line] && [llength $entry]} {
+      set text [join $entry \n]
+      if {![regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $text \
+            -> x1 y1 x2 y2]} {
+        utl::error FLW 1014 "Unread marker in $part: $text"
+      }
+      if {[dict exists $seen $text]} {
+      } elseif {[eco_touches $boxes [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]} {
+        dict set seen $text 1
+        puts $out $text
+      } else {
+        incr dropped
+      }
+      set entry {}
+    }
+    if {[string trim $line] ne ""} {
+      lappend entry $line
+    }
   }
 }
-close $joined
-utl::info FLW 1009 "Router rules checked in [llength $boxes] boxes."
+close $out
+utl::info FLW 1009 "Router rules checked in [llength $checks] boxes over the windows' [llength $boxes]\
+  rectangles: [dict size $seen] markers in the rectangles, $dropped beside them."
 
 # Markers as {type sources box}
 proc markers {report} {

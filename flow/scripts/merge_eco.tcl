@@ -29,6 +29,8 @@ set windows [gets $file]
 set changed [gets $file]
 close $file
 set boxes $windows
+eco_bins_reset [expr {2 * [$block getDbUnitsPerMicron]}]
+eco_bins_mark $windows
 
 # Every net that the window route changed is taken whole, also one that
 # reaches beyond the windows. Its wires out there were routed past cells and
@@ -53,7 +55,7 @@ foreach source [$window_block getNets] {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
-      if {![eco_inside $windows [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      if {![eco_bins_inside [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
         set outside 1
       }
       if {$xmin eq ""} {
@@ -80,11 +82,9 @@ if {[llength $merged] > 12} {
   lappend shown ...
 }
 utl::info FLW 1000 "Wires of [llength $merged] nets taken from the routing window: [join $shown {, }]."
-set boxes [eco_merge_boxes $boxes]
 if {[llength $beyond]} {
-  set dbu [$block getDbUnitsPerMicron]
-  utl::info FLW 1001 "[llength $beyond] of them reach beyond the windows and are checked in\
-    [llength $boxes] boxes: [join $beyond {, }]."
+  utl::info FLW 1001 "[llength $beyond] of them reach beyond the windows, and the rule check covers\
+    their whole extent too: [join $beyond {, }]."
 }
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
 puts $file $boxes

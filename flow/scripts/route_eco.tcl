@@ -1,5 +1,7 @@
 # ECO on the routed database: split the nets over a slew or capacitance limit,
-# repair hold on the extraction if asked, then route only the changed nets again
+# move a memory group's clock up the tree where the routed wires left it under
+# the floor, repair hold on the extraction, then route only the changed nets
+# again
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,7 +15,8 @@ set list [open $::env(RESULTS_DIR)/$::env(ECO_NETS)]
 set names [split [string trim [read $list]] \n]
 close $list
 set hold [expr {[env_var_exists_and_non_empty ECO_HOLD] && $::env(ECO_HOLD)}]
-if {[llength $names] == 0 && !$hold} {
+set advance [expr {[env_var_exists_and_non_empty ECO_MEMORY_FLOOR]}]
+if {[llength $names] == 0 && !$hold && !$advance} {
   utl::info FLW 979 "No net over a limit: the routed database is kept."
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
   exit 0
@@ -25,30 +28,96 @@ global_route -start_incremental
 set changed {}
 set buffers {}
 
-# Hold repair on the extraction of the routed block, at both corners and with
-# scan_en free. The flow repaired hold to the same margin on estimates, and
-# the routed wires took part of it away.
-if {$hold} {
+# Timing on the extraction of the routed block, at both corners and with
+# scan_en free, for the memory clock check and the hold repair
+set retapped {}
+if {$hold || $advance} {
   set_dont_use $::env(DONT_USE_CELLS)
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
   }
   set ::clock_tree_built 1
   read_sdc $::env(ECO_HOLD_SDC)
-  set margin $::env(HOLD_SLACK_MARGIN)
-  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
-    set margin $::env(ECO_HOLD_MARGIN)
-  }
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   foreach corner $::env(CORNERS) {
-    utl::info FLW 993 "Before hold repair at $corner:\
+    utl::info FLW 993 "Before the ECO's changes at $corner:\
       setup WNS [format %.1f [sta::worst_slack -corner $corner -max]] ps,\
       hold WNS [format %.1f [sta::worst_slack -corner $corner -min]] ps."
   }
+}
 
+# Memory clocks on the extraction. The tree step chose each memory group's
+# tap on estimates, with an allowance for routing; a group that the routed
+# wires left under the floor at FF goes one level up the tree, as the tree
+# step does after its repair. Its drivers then take their clock from the net
+# in front of the tap's buffer, about that buffer's delay earlier.
+if {$advance} {
+  source [file join [file dirname [info script]] cts_arrival.tcl]
+  set mean [mean_arrival [register_clock_pins] fast]
+  set groups [dict create]
+  foreach inst [memory_instances $block] {
+    foreach pin [memory_clock_pins $inst] {
+      dict lappend groups [lindex [split [$inst getName] /] 0] $pin
+    }
+  }
+  dict for {group pins} $groups {
+    set latest {}
+    set drivers {}
+    foreach pin $pins {
+      set arrival [clock_arrival $pin fast]
+      if {$latest eq {} || $arrival > $latest} {
+        set latest $arrival
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ni [lmap d $drivers {$d getName}]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    set least [expr {$mean - $latest}]
+    if {$least >= $::env(ECO_MEMORY_FLOOR)} {
+      utl::info FLW 1010 "Memory clock $group: advance [format %.1f $least] ps at FF on the extraction."
+      continue
+    }
+    set taps [lsort -unique [lmap driver $drivers {[[$driver findITerm A] getNet] getName}]]
+    if {[llength $taps] != 1} {
+      utl::error FLW 1011 "Memory clock $group: its drivers hang on [llength $taps] nets ([join $taps {, }])."
+    }
+    set tap [$block findNet [lindex $taps 0]]
+    set tap_buffer ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap_buffer [$iterm getInst]
+      }
+    }
+    if {$tap_buffer eq "" || ![string match BUF* [[$tap_buffer getMaster] getName]]} {
+      utl::error FLW 1012 "Memory clock $group: tap [$tap getName] has no buffer in front of it."
+    }
+    set parent [[$tap_buffer findITerm A] getNet]
+    set gain [expr {[clock_arrival [get_pins [[lindex $drivers 0] getName]/A] fast]
+      - [clock_arrival [get_pins [$tap_buffer getName]/A] fast]}]
+    utl::info FLW 1013 "Memory clock $group: advance [format %.1f $least] ps at FF on the extraction,\
+      under the floor of $::env(ECO_MEMORY_FLOOR) ps; its [llength $drivers] drivers move from\
+      [$tap getName] to [$parent getName], [format %.1f $gain] ps earlier at FF."
+    foreach driver $drivers {
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $parent
+    }
+    lappend retapped $tap $parent
+  }
+}
+
+# Hold repair on the extraction. The flow repaired hold to the same margin on
+# estimates, and the routed wires took part of it away.
+if {$hold} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    set margin $::env(ECO_HOLD_MARGIN)
+  }
   repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
 
   foreach corner $::env(CORNERS) {
@@ -77,11 +146,16 @@ if {$hold} {
   }
   utl::info FLW 995 "Hold repair: [expr {[llength $buffers] - $resized}] cells added, $resized resized,\
     [llength $changed] nets to route."
-  if {[llength $buffers] == 0 && [llength $names] == 0} {
-    utl::info FLW 996 "Nothing to change: the routed database is kept."
-    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
-    exit 0
+}
+foreach net $retapped {
+  if {$net ni $changed} {
+    lappend changed $net
   }
+}
+if {[llength $buffers] == 0 && [llength $names] == 0 && [llength $retapped] == 0} {
+  utl::info FLW 996 "Nothing to change: the routed database is kept."
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+  exit 0
 }
 
 # Split each net's loads in two halves along the longer side of their box,
@@ -152,49 +226,38 @@ write_db $::env(RESULTS_DIR)/5_eco_edit.odb
 # The changed nets are routed in a copy cut down to their surroundings, and
 # merge_eco.tcl brings the new wires back. On the whole block, the router's
 # first passes build every region with all its nets even when only a few are
-# unrouted, which took as much memory as the original routing. Each changed
-# net gives a window around its guides; windows that touch become one. Hold
-# buffers spread over the core so give many small windows, not one over all.
+# unrouted, which took as much memory as the original routing. The windows
+# are the changed nets' route guides grown by a margin, marked on a grid of
+# bins, so that hold buffers spread over the core give many small windows
+# and not one box over all of them.
 source [file join [file dirname [info script]] eco_windows.tcl]
 set margin [expr {5 * $dbu}]
-set windows {}
+eco_bins_reset [expr {2 * $dbu}]
 foreach net $changed {
   set boxes [lmap guide [$net getGuides] {$guide getBox}]
   if {[llength $boxes] == 0} {
     utl::error FLW 997 "Changed net [$net getName] has no route guide."
   }
-  lappend windows [list \
-    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $margin}] \
-    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $margin}] \
-    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}] \
-    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]]
+  eco_bins_mark [lmap box $boxes {list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]}]
 }
-set windows [eco_merge_boxes $windows]
+set windows [eco_bins_rects]
 
 # Windows over most of the core are a full detailed route. One window over
 # the whole full-size core, for 60 hold buffers spread across it, passed
 # 25 GB in track assignment and was killed.
 set core [$block getCoreArea]
-set share [expr {100.0 * [eco_area $windows] / ([$core dx] * double([$core dy]))}]
+set share [expr {100.0 * [eco_bins_area] / ([$core dx] * double([$core dy]))}]
 if {$share > $::env(ECO_WINDOW_LIMIT)} {
-  utl::error FLW 998 "The [llength $windows] routing windows cover [format %.0f $share]% of the core,\
+  utl::error FLW 998 "The routing windows cover [format %.0f $share]% of the core,\
     more than the stage's limit of $::env(ECO_WINDOW_LIMIT)%."
 }
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
 puts $file $windows
 puts $file [lmap net $changed {$net getName}]
 close $file
-set bounds [list [tcl::mathfunc::min {*}[lmap box $windows {lindex $box 0}]] \
-  [tcl::mathfunc::min {*}[lmap box $windows {lindex $box 1}]] \
-  [tcl::mathfunc::max {*}[lmap box $windows {lindex $box 2}]] \
-  [tcl::mathfunc::max {*}[lmap box $windows {lindex $box 3}]]]
 proc in_window {box} {
-  global windows bounds
-  set x1 [$box xMin]
-  set y1 [$box yMin]
-  set x2 [$box xMax]
-  set y2 [$box yMax]
-  expr {[eco_touches [list $bounds] $x1 $y1 $x2 $y2] && [eco_touches $windows $x1 $y1 $x2 $y2]}
+  eco_bins_touch [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # Nets near a window stay whole, with all their cells, and the rest goes
@@ -235,10 +298,11 @@ foreach inst [$block getInsts] {
     incr dropped_insts
   }
 }
-utl::info FLW 999 "[llength $windows] routing windows over [format %.1f $share]% of the core:\
+lassign [eco_bounds $windows] xmin ymin xmax ymax
+utl::info FLW 999 "Routing windows over [format %.1f $share]% of the core, [llength $windows] rectangles\
+  within ([expr {$xmin / $dbu}] [expr {$ymin / $dbu}]) ([expr {$xmax / $dbu}] [expr {$ymax / $dbu}]) um:\
   [llength [$block getNets]] nets and [llength [$block getInsts]] cells kept,\
   [llength $dropped_nets] nets and $dropped_insts cells left out."
-utl::info FLW 1008 "Routing windows in um: [eco_boxes_um $windows $dbu]."
 
 # A pin that loses its access points stops the router (DRT-1231), also on nets
 # that were not changed. Their wires go too, and the route starts again.
