@@ -53,6 +53,9 @@ FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_flow.sdc constraint
 FLOW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
 FLOW_ECO_ROUTE_ITERATIONS = 8
 FLOW_ECO_WINDOW_LIMIT = 25
+# um around each changed net's guides. With 5 um, 57 hold buffers' 114 nets
+# made windows over 25% of the full-size core and 33% of the short one.
+FLOW_ECO_WINDOW_MARGIN = 2
 
 # Memory clocks on the extraction: a memory group clocked less than
 # FLOW_ECO_MEMORY_FLOOR ps ahead of the registers' mean at FF (the plan's
@@ -77,7 +80,7 @@ flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=
 	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
 	RUN_LOG_NAME_STEM=5_eco_1_extract && \
 	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) \
-	ECO_WINDOW_LIMIT=$(FLOW_ECO_WINDOW_LIMIT) \
+	ECO_WINDOW_LIMIT=$(FLOW_ECO_WINDOW_LIMIT) ECO_WINDOW_MARGIN=$(FLOW_ECO_WINDOW_MARGIN) \
 	ECO_HOLD=$(FLOW_ECO_HOLD) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) \
 	ECO_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) ECO_MEMORY_FLOOR=$(FLOW_ECO_MEMORY_FLOOR) ECO_SPEF=5_route.spef $(1) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_eco_2_route && \

@@ -229,9 +229,12 @@ write_db $::env(RESULTS_DIR)/5_eco_edit.odb
 # unrouted, which took as much memory as the original routing. The windows
 # are the changed nets' route guides grown by a margin, marked on a grid of
 # bins, so that hold buffers spread over the core give many small windows
-# and not one box over all of them.
+# and not one box over all of them. Nets that reach into a window stay whole
+# with their cells, so the router sees every shape within the margin and
+# more; a new wire that breaks a rule against a net left out lies inside a
+# window, where the check after the merge looks.
 source [file join [file dirname [info script]] eco_windows.tcl]
-set margin [expr {5 * $dbu}]
+set margin [expr {round($::env(ECO_WINDOW_MARGIN) * $dbu)}]
 eco_bins_reset [expr {2 * $dbu}]
 foreach net $changed {
   set boxes [lmap guide [$net getGuides] {$guide getBox}]
@@ -249,7 +252,7 @@ set windows [eco_bins_rects]
 set core [$block getCoreArea]
 set share [expr {100.0 * [eco_bins_area] / ([$core dx] * double([$core dy]))}]
 if {$share > $::env(ECO_WINDOW_LIMIT)} {
-  utl::error FLW 998 "The routing windows cover [format %.0f $share]% of the core,\
+  utl::error FLW 998 "The routing windows cover [format %.1f $share]% of the core,\
     more than the stage's limit of $::env(ECO_WINDOW_LIMIT)%."
 }
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
