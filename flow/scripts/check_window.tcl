@@ -17,6 +17,12 @@ source [file join [file dirname [info script]] eco_windows.tcl]
 set report $::env(REPORTS_DIR)/$::env(ECO_DRC)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set checks [eco_check_boxes $boxes]
+set core [[ord::get_db_block] getCoreArea]
+set share [expr {100.0 * [eco_area $checks] / ([$core dx] * double([$core dy]))}]
+utl::info FLW 1015 "Rule check over [llength $checks] boxes, [format %.1f $share]% of the core."
+if {$share > 50} {
+  utl::error FLW 1016 "The rule check's boxes cover more than half of the core."
+}
 set seen [dict create]
 set dropped 0
 set out [open $report w]

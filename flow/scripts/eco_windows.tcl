@@ -122,6 +122,16 @@ proc eco_touches {boxes x1 y1 x2 y2} {
   return 0
 }
 
+# Area of boxes, overlaps counted twice
+proc eco_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]
+  }
+  return $area
+}
+
 # The bounding box of boxes
 proc eco_bounds {boxes} {
   list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \

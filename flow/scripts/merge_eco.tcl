@@ -33,11 +33,33 @@ eco_bins_reset [expr {2 * [$block getDbUnitsPerMicron]}]
 eco_bins_mark $windows
 
 # Every net that the window route changed is taken whole, also one that
-# reaches beyond the windows. Its wires out there were routed past cells and
-# nets that the windows left out, so the rule check after the merge covers
-# the windows and a box around each such net.
+# reaches beyond the windows. Where its shapes differ from the routed block's
+# outside the windows, they were routed past cells and nets that the windows
+# left out, so the rule check after the merge covers those shapes too (a box
+# 1 um around each), not the whole extent of the net: the clock root's would
+# be the whole die, whose check took 41 GB.
+proc wire_shapes {wire} {
+  set shapes {}
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+set halo [expr {[$block getDbUnitsPerMicron]}]
 set merged {}
 set beyond {}
+set extra {}
 foreach source [$window_block getNets] {
   if {[$source isSpecial] || [$source getWire] eq "NULL"} {
     continue
@@ -46,30 +68,35 @@ foreach source [$window_block getNets] {
   if {[wire_data [$source getWire]] eq [wire_data [$net getWire]]} {
     continue
   }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set item [odb::dbWirePathShape]
-  $paths begin [$source getWire]
+  set old [dict create]
+  foreach shape [wire_shapes [$net getWire]] {
+    dict set old $shape 1
+  }
+  set new [dict create]
+  foreach shape [wire_shapes [$source getWire]] {
+    dict set new $shape 1
+  }
+  set differ {}
+  foreach shape [dict keys $new] {
+    if {![dict exists $old $shape]} {
+      lappend differ $shape
+    }
+  }
+  foreach shape [dict keys $old] {
+    if {![dict exists $new $shape]} {
+      lappend differ $shape
+    }
+  }
   set outside 0
-  set xmin ""
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {![eco_bins_inside [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set outside 1
-      }
-      if {$xmin eq ""} {
-        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] xmin ymin xmax ymax
-      }
-      set xmin [expr {min($xmin, [$shape xMin])}]
-      set ymin [expr {min($ymin, [$shape yMin])}]
-      set xmax [expr {max($xmax, [$shape xMax])}]
-      set ymax [expr {max($ymax, [$shape yMax])}]
+  foreach shape $differ {
+    lassign $shape layer x1 y1 x2 y2
+    if {![eco_bins_inside $x1 $y1 $x2 $y2]} {
+      set outside 1
+      lappend extra [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
     }
   }
   if {$outside} {
     lappend beyond [$net getName]
-    lappend boxes [list $xmin $ymin $xmax $ymax]
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -83,9 +110,11 @@ if {[llength $merged] > 12} {
 }
 utl::info FLW 1000 "Wires of [llength $merged] nets taken from the routing window: [join $shown {, }]."
 if {[llength $beyond]} {
-  utl::info FLW 1001 "[llength $beyond] of them reach beyond the windows, and the rule check covers\
-    their whole extent too: [join $beyond {, }]."
+  utl::info FLW 1001 "[llength $beyond] of them changed beyond the windows, where the rule check covers\
+    their [llength $extra] changed shapes too: [join $beyond {, }]."
 }
+eco_bins_mark $extra
+set boxes [eco_bins_rects]
 set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
 puts $file $boxes
 puts $file $changed
