@@ -59,8 +59,8 @@ FLOW_ECO_WINDOW_MARGIN = 2
 
 # Memory clocks on the extraction: a memory group clocked less than
 # FLOW_ECO_MEMORY_FLOOR ps ahead of the registers' mean at FF (the plan's
-# floor, as in the clock report) takes its clock one level up the tree.
-# Empty skips the check.
+# floor, as in the clock report) gets the SLVT flavour of its clock drivers,
+# which changes no wire. Empty skips the check.
 FLOW_ECO_MEMORY_FLOOR = 60
 
 # Hold repair on the extraction (FLOW_ECO_HOLD = 1), with the flow SDC at both
@@ -69,8 +69,11 @@ FLOW_ECO_MEMORY_FLOOR = 60
 # extraction. The last session times the result with the same SDC. Each
 # changed net is routed in a window around its guides (route_eco.tcl), and
 # the stage refuses windows over more than FLOW_ECO_WINDOW_LIMIT percent of
-# the core.
-FLOW_ECO_HOLD = 1
+# the core. The round is off: on release 1.1's databases its window route
+# moved clock nets that reach beyond the windows across nets that the
+# cut-down copy had left out, and the window check failed on 59 new markers
+# (run hold-eco).
+FLOW_ECO_HOLD = 0
 FLOW_ECO_HOLD_MARGIN =
 FLOW_ECO_HOLD_SETUP_MARGIN = 10
 FLOW_ECO_HOLD_SDC = constraints/dpac_flow.sdc

@@ -1,7 +1,7 @@
 # ECO on the routed database: split the nets over a slew or capacitance limit,
-# move a memory group's clock up the tree where the routed wires left it under
-# the floor, repair hold on the extraction, then route only the changed nets
-# again
+# give a memory group faster drivers where the routed wires left its clock
+# under the floor, repair hold on the extraction if asked, then route only the
+# changed nets again
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -30,7 +30,6 @@ set buffers {}
 
 # Timing on the extraction of the routed block, at both corners and with
 # scan_en free, for the memory clock check and the hold repair
-set retapped {}
 if {$hold || $advance} {
   set_dont_use $::env(DONT_USE_CELLS)
   foreach corner $::env(CORNERS) {
@@ -50,64 +49,72 @@ if {$hold || $advance} {
 }
 
 # Memory clocks on the extraction. The tree step chose each memory group's
-# tap on estimates, with an allowance for routing; a group that the routed
-# wires left under the floor at FF goes one level up the tree, as the tree
-# step does after its repair. Its drivers then take their clock from the net
-# in front of the tap's buffer, about that buffer's delay earlier.
+# tap and driver on estimates, with an allowance for routing. A group that
+# the routed wires left under the floor at FF gets the SLVT flavour of its
+# drivers: the same footprint and pins, so no wire changes and the
+# extraction stays exact, and a faster driver clocks the memories earlier.
+# A group still under the floor is reported, and the clock report fails.
+set swapped {}
 if {$advance} {
   source [file join [file dirname [info script]] cts_arrival.tcl]
-  set mean [mean_arrival [register_clock_pins] fast]
-  set groups [dict create]
-  foreach inst [memory_instances $block] {
-    foreach pin [memory_clock_pins $inst] {
-      dict lappend groups [lindex [split [$inst getName] /] 0] $pin
-    }
-  }
-  dict for {group pins} $groups {
-    set latest {}
-    set drivers {}
-    foreach pin $pins {
-      set arrival [clock_arrival $pin fast]
-      if {$latest eq {} || $arrival > $latest} {
-        set latest $arrival
-      }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ni [lmap d $drivers {$d getName}]} {
-          lappend drivers [$iterm getInst]
+  proc group_advances {block} {
+    sta::worst_slack -max
+    set mean [mean_arrival [register_clock_pins] fast]
+    set result [dict create]
+    foreach inst [memory_instances $block] {
+      foreach pin [memory_clock_pins $inst] {
+        set group [lindex [split [$inst getName] /] 0]
+        set value [expr {$mean - [clock_arrival $pin fast]}]
+        if {![dict exists $result $group] || $value < [dict get $result $group]} {
+          dict set result $group $value
         }
       }
     }
-    set least [expr {$mean - $latest}]
+    return $result
+  }
+  set drivers [dict create]
+  foreach inst [memory_instances $block] {
+    foreach pin [memory_clock_pins $inst] {
+      set group [lindex [split [$inst getName] /] 0]
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        if {![dict exists $drivers $group] || [$iterm getInst] ni [dict get $drivers $group]} {
+          dict lappend drivers $group [$iterm getInst]
+        }
+      }
+    }
+  }
+  set before [group_advances $block]
+  dict for {group least} $before {
     if {$least >= $::env(ECO_MEMORY_FLOOR)} {
       utl::info FLW 1010 "Memory clock $group: advance [format %.1f $least] ps at FF on the extraction."
       continue
     }
-    set taps [lsort -unique [lmap driver $drivers {[[$driver findITerm A] getNet] getName}]]
-    if {[llength $taps] != 1} {
-      utl::error FLW 1011 "Memory clock $group: its drivers hang on [llength $taps] nets ([join $taps {, }])."
-    }
-    set tap [$block findNet [lindex $taps 0]]
-    set tap_buffer ""
-    foreach iterm [$tap getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tap_buffer [$iterm getInst]
+    foreach driver [dict get $drivers $group] {
+      set name [[$driver getMaster] getName]
+      set faster [regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_SL]
+      set master [[ord::get_db] findMaster $faster]
+      if {$faster eq $name || $master eq "NULL"} {
+        continue
       }
+      $driver swapMaster $master
+      dict set masters [$driver getName] $faster
+      lappend swapped $driver
     }
-    if {$tap_buffer eq "" || ![string match BUF* [[$tap_buffer getMaster] getName]]} {
-      utl::error FLW 1012 "Memory clock $group: tap [$tap getName] has no buffer in front of it."
+  }
+  if {[llength $swapped]} {
+    set after [group_advances $block]
+    dict for {group least} $before {
+      if {$least >= $::env(ECO_MEMORY_FLOOR)} {
+        continue
+      }
+      set now [dict get $after $group]
+      set report [expr {$now >= $::env(ECO_MEMORY_FLOOR) ? "info" : "warn"}]
+      utl::$report FLW 1013 "Memory clock $group: advance [format %.1f $least] ps at FF on the extraction,\
+        under the floor of $::env(ECO_MEMORY_FLOOR) ps; with SLVT drivers [format %.1f $now] ps."
     }
-    set parent [[$tap_buffer findITerm A] getNet]
-    set gain [expr {[clock_arrival [get_pins [[lindex $drivers 0] getName]/A] fast]
-      - [clock_arrival [get_pins [$tap_buffer getName]/A] fast]}]
-    utl::info FLW 1013 "Memory clock $group: advance [format %.1f $least] ps at FF on the extraction,\
-      under the floor of $::env(ECO_MEMORY_FLOOR) ps; its [llength $drivers] drivers move from\
-      [$tap getName] to [$parent getName], [format %.1f $gain] ps earlier at FF."
-    foreach driver $drivers {
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect $parent
-    }
-    lappend retapped $tap $parent
   }
 }
 
@@ -147,14 +154,18 @@ if {$hold} {
   utl::info FLW 995 "Hold repair: [expr {[llength $buffers] - $resized}] cells added, $resized resized,\
     [llength $changed] nets to route."
 }
-foreach net $retapped {
-  if {$net ni $changed} {
-    lappend changed $net
+if {[llength $buffers] == 0 && [llength $names] == 0} {
+  if {[llength $swapped] == 0} {
+    utl::info FLW 996 "Nothing to change: the routed database is kept."
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+    exit 0
   }
-}
-if {[llength $buffers] == 0 && [llength $names] == 0 && [llength $retapped] == 0} {
-  utl::info FLW 996 "Nothing to change: the routed database is kept."
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+  # Flavour swaps only: no wire changes, so the fill goes back as it was
+  utl::info FLW 1017 "[llength $swapped] cells swapped for their SLVT flavour, no wire changed."
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/5_eco.odb
   exit 0
 }
 
