@@ -215,7 +215,7 @@ handoff-check-test:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/full $(HANDOFF_BAD)/short $(HANDOFF_BAD)/missing
 	for outline in full short missing; do \
 	  source=build/handoff$$([ $$outline = short ] && echo -short); \
-	  for view in $$(ls $$source); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_BAD)/$$outline/$$view; done; \
+	  for view in $$(ls $$source | grep -vx compare.txt); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_BAD)/$$outline/$$view; done; \
 	done
 	rm $(HANDOFF_BAD)/full/dpac_func.sdc $(HANDOFF_BAD)/short/dpac.lef $(HANDOFF_BAD)/missing/dpac_func_fast_max.lib
 	cp build/handoff/dpac_func.sdc $(HANDOFF_BAD)/full/dpac_func.sdc
@@ -240,7 +240,8 @@ handoff-compare:
 
 # The same comparison must fail on the functional models of an earlier release
 # (HANDOFF_OLD, one model a corner for both bounds), put in place of ours
-# beside our other views
+# beside our other views. The views are linked, all but the comparison's own
+# output, which the test's output would otherwise overwrite.
 HANDOFF_OLD = /var/cache/dpac-r10
 HANDOFF_OLD_WORK = build/handoff-compare-test
 handoff-compare-test:
@@ -249,7 +250,7 @@ handoff-compare-test:
 	  source=build/handoff$$([ $$outline = short ] && echo -short); \
 	  old=$(HANDOFF_OLD)/handoff$$([ $$outline = short ] && echo -short); \
 	  mkdir -p $(HANDOFF_OLD_WORK)/$$outline; \
-	  for view in $$(ls $$source); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_OLD_WORK)/$$outline/$$view; done; \
+	  for view in $$(ls $$source | grep -vx compare.txt); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_OLD_WORK)/$$outline/$$view; done; \
 	  for corner in slow fast; do \
 	    rm $(HANDOFF_OLD_WORK)/$$outline/dpac_func_$${corner}_*.lib; \
 	    cp $$old/dpac_$$corner.lib $(HANDOFF_OLD_WORK)/$$outline/dpac_func_$${corner}_max.lib; \
