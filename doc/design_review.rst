@@ -88,8 +88,9 @@ was worked into the specification in the same way.
      - Hold report at FF on every macro input after the clock tree; sign-off hold in
        both modes (run ``release-1.1``: 1,307 timed macro inputs, none below
        zero, worst +48.6 ps full and +28.3 ps short; the full outline's least
-       advance is 81.0 ps at FF, the short outline's first transpose has 58.3 ps,
-       short of the 60 ps floor, and stands in the pending list).
+       advance is 78.0 ps at FF). Run ``hold-eco``: the ECO stage gives the short
+       outline's first transpose SLVT drivers, and its least advance goes from
+       58.3 to 61.3 ps at FF; the clock report passes on both outlines.
    * - R9
      - An outline sized before the word width is chosen starts away from 50%
        utilization.
@@ -104,7 +105,8 @@ was worked into the specification in the same way.
      - The flow repairs with an SDC that leaves ``scan_en`` free; the mode SDCs are
        for sign-off.
      - Sign-off hold in mode ``shift`` at the fast corner (run ``release-1.1``,
-       both outlines, +0.27 and +5.3 ps).
+       both outlines, +0.27 and +5.3 ps; +5.4 ps in the short outline of run
+       ``hold-eco``).
    * - S1
      - Packets had no start marker. A reset while the engine sends a mask packet, or
        a packet that starts in a tile's last cycle, makes a payload word the next

@@ -12,9 +12,13 @@ The block comes in two outlines from the same frozen netlist: the full outline
 strip of the north edge to the eye-tracking accelerator. Figures here come from
 the views of both outlines made in run ``release-1.0`` (``runs/release-1.0.rst``),
 and ``make handoff-check`` passed on them. The Liberty models and the figures of
-the models come from run ``handoff-models``, made from the same databases. The
+the models come from run ``handoff-models``, made from the same databases, except
+where a table names another run (the fitted ``clk`` capacitance and the
+models' pessimism, from the current views). The
 views of release 1.1 (run ``release-1.1``) pass ``make handoff-check`` and
-``make handoff-compare`` too.
+``make handoff-compare`` too, and so do the short outline's views made again from
+run ``hold-eco``'s final database, in which four clock drivers of the first
+transpose are SLVT.
 
 Hand-off views
 --------------
@@ -302,7 +306,7 @@ optimistic against the flat block, and the smallest at which no hold or latest
 output arc is. OpenSTA uses the lower end for early and the upper end for late
 arrivals.
 
-.. list-table:: Capacitance of ``clk`` fitted for ``BUFx4_ASAP7_75t_L`` (fF)
+.. list-table:: Capacitance of ``clk`` fitted for ``BUFx4_ASAP7_75t_L`` (fF), views of runs ``release-1.1`` (full) and ``hold-eco`` (short)
    :header-rows: 1
 
    * - Outline
@@ -311,20 +315,20 @@ arrivals.
      - FF
    * - full
      - ``func``
-     - 10.03 to 10.90
-     - 8.62 to 9.83
+     - 9.97 to 10.84
+     - 8.52 to 9.76
    * - full
      - ``shift``
-     - 10.02 to 10.80
-     - 8.62 to 9.83
+     - 9.97 to 10.75
+     - 8.52 to 9.76
    * - short
      - ``func``
-     - 10.45 to 11.32
-     - 8.83 to 10.63
+     - 10.14 to 10.97
+     - 8.69 to 10.45
    * - short
      - ``shift``
-     - 10.45 to 11.32
-     - 8.83 to 10.63
+     - 10.14 to 10.97
+     - 8.69 to 10.45
 
 A top that drives ``clk`` with another cell should repeat the fit with that cell
 in the constraints (``set_driving_cell`` in the sign-off constraints), or check
@@ -358,11 +362,13 @@ the flat one in the direction that is safe for the top (a later setup or hold
 limit, a later latest output, an earlier earliest output), and the comparison
 fails if any arc is optimistic by more than 0.5 ps.
 
-The figures below come from run ``handoff-models``, which made the views from
-release 1.0's routed databases with sign-off's own extraction as the SPEF. On
-release 1.1's views, made from its own final SPEF, ``make handoff-compare``
-found every one of the 704 arcs of each outline between 0.0 and +1.0 ps (full)
-and 0.0 and +1.4 ps (short) pessimistic, none optimistic.
+The figures below come from ``make handoff-compare`` in run ``hold-eco``, on the
+views of the full outline made in run ``release-1.1`` and on those of the short
+outline made again in run ``hold-eco``, each from its own final SPEF: every one of
+the 704 arcs of each outline is between 0.0 and +1.0 ps (full) and 0.0 and
++1.4 ps (short) pessimistic, none optimistic. (Run ``handoff-models`` published a
+table here whose functional rows were release 1.0's models, read from a file
+that the comparison's test had overwritten; see that record.)
 
 .. list-table:: Pessimism of the models against the flat block, least to most (ps)
    :header-rows: 1
@@ -377,22 +383,22 @@ and 0.0 and +1.4 ps (short) pessimistic, none optimistic.
    * - full
      - ``func``
      - SS
-     - -20.6 to -15.9
-     - -24.1 to -14.7
-     - -26.3 to -22.4
-     - -32.2 to -28.6
+     - +0.1 to +1.0
+     - +0.0 to +0.9
+     - +0.2 to +1.0
+     - +0.0 to +0.8
    * - full
      - ``func``
      - FF
-     - -16.2 to -13.5
-     - -8.8 to -4.9
-     - -9.7 to -8.6
-     - -21.3 to -20.7
+     - +0.0 to +0.8
+     - +0.0 to +0.9
+     - +0.4 to +0.9
+     - +0.0 to +0.4
    * - full
      - ``shift``
      - SS
      - +0.1 to +0.5
-     - +0.3 to +0.7
+     - +0.4 to +0.7
      - +0.0 to +0.8
      - +0.0 to +0.8
    * - full
@@ -400,34 +406,34 @@ and 0.0 and +1.4 ps (short) pessimistic, none optimistic.
      - FF
      - +0.4 to +0.8
      - +0.0 to +0.3
-     - +0.4 to +0.8
-     - +0.0 to +0.3
+     - +0.4 to +0.9
+     - +0.0 to +0.4
    * - short
      - ``func``
-     - SS
-     - -24.4 to -15.5
-     - -23.7 to -12.1
-     - -26.7 to -23.1
-     - -30.9 to -27.0
-   * - short
-     - ``func``
-     - FF
-     - -19.3 to -13.1
-     - -8.0 to -4.1
-     - -9.6 to -8.8
-     - -20.7 to -20.2
-   * - short
-     - ``shift``
      - SS
      - +0.1 to +1.0
      - +0.0 to +0.8
      - +0.2 to +0.8
      - +0.0 to +0.7
    * - short
+     - ``func``
+     - FF
+     - +0.1 to +1.3
+     - +0.0 to +1.3
+     - +0.9 to +1.4
+     - +0.0 to +0.3
+   * - short
+     - ``shift``
+     - SS
+     - +0.1 to +1.0
+     - +0.0 to +0.8
+     - +0.2 to +0.8
+     - +0.0 to +0.6
+   * - short
      - ``shift``
      - FF
-     - +0.4 to +1.4
-     - +0.0 to +0.9
+     - +0.3 to +1.3
+     - +0.0 to +1.3
      - +0.9 to +1.4
      - +0.0 to +0.3
 

@@ -343,8 +343,10 @@ net changes by up to 9 ps. Endpoints that global route left between 11 and 20 ps
 lose up to 14 ps by sign-off (run ``hold-margin``). A margin of about 22 ps at
 global route would bring the 10 ps to sign-off at the price of some thousands of
 hold buffers. The cure is a last repair on the routed block's extraction, which
-equals sign-off's. The ECO stage has it as an option, which stays off until its
-buffers can be routed in several small windows.
+equals sign-off's. The ECO stage has it as an option, with each changed net
+routed in a window around its guides, but it stays off: the window route moves
+clock trunks that pass through the windows across nets that its cut-down copy
+left out, and the stage's window check fails on the result (run ``hold-eco``).
 
 Memory clocking. The macros have only a typical timing view with 50 ps of hold on
 their inputs at every corner. We clock them ahead of the register tree, with an
@@ -363,7 +365,10 @@ again after timing repair and legalization, where a unit under 66 ps goes back u
 one level. The 6 ps above the floor is the largest difference that we measured
 between this estimate and the routed block's extraction, per memory. The estimate
 uses its own clock wire RC (26.4 ohm and 0.114 fF per um), which is what the
-tree's long nets on M5 and M6 extract at.
+tree's long nets on M5 and M6 extract at. After routing, the ECO stage measures
+each unit's advance on the extraction, and a unit under the 60 ps floor gets the
+SLVT flavour of its drivers, which has the same footprint and needs no new wire
+(about 3 ps earlier at FF for a transpose; run ``hold-eco``).
 
 Floorplan
 ---------

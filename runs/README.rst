@@ -153,6 +153,15 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 0 new router markers on changed nets
      - 
+   * - ``hold-eco``
+     - release 1.1's routed databases, new ECO stage, ``make signoff`` and
+       ``make signoff-short`` (PASS)
+     - +35.8; +30.7 (short)
+     - 0
+     - +0.27; +5.4 (short, FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,434; 9,451
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 

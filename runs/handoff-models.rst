@@ -100,6 +100,16 @@ model that they were not made for, and against the same flat block with sign-off
 SPEF, so these figures differ from those that release 1.0 recorded with the
 flow's SPEF and a 5% top derate.
 
+Correction (run ``hold-eco``): the "This run" column below repeats the release 1.0
+column, and both are the figures of release 1.0's models. ``make
+handoff-compare-test`` linked every view of ``build/handoff`` into its own folder,
+``compare.txt`` too, and wrote the bad models' comparison through that link over
+the real comparison's output, which is where this table was read from. The test
+now leaves ``compare.txt`` out. The verdict lines quoted below (0 failures on our
+models) cannot come from the overwritten file, which holds the bad models' FAIL
+verdict. The integration notes give the comparison of the current views, read
+from a ``compare.txt`` written after the fix.
+
 .. list-table:: Mode ``func``, pessimism of the models against the flat block (ps)
    :header-rows: 1
 

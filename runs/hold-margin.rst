@@ -128,3 +128,18 @@ windows in one cut-down block before it can run (run ``route-eco-whole``).
 What was not checked: the tree stage's placement estimate against extraction,
 hold at SS on these endpoints, and a 0.6 ps difference between our reading of the
 flow's own SPEF and the figure in its final report.
+
+After release 1.1
+-----------------
+
+Run ``hold-eco`` gave the hold round routing windows around each changed net
+(10.2% of the full-size core, 14.7% of the short one) and ran it on release
+1.1's routed databases. Before routing, the round took hold at FF from +0.2 to
++10.0 ps on the extraction with estimates for the new nets (54 hold buffers in
+the full outline, 53 in the short one). The window routes converged to no
+violation, but the window check in the whole block found 59 new markers on
+changed nets in the full outline, nearly all shorts between clock nets that the
+window route had moved (``delaynet_8_clk``, clock-gate roots) and nets that the
+cut-down copy had left out. The stage fails on that (``FLW-1007``), so the round
+stays off and hold at FF is what release 1.1 had: +0.27 ps (full) and +5.3 ps
+(short).

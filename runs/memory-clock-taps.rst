@@ -156,3 +156,17 @@ we had allowed from release 1.0's full outline (there the final advance came
 ps at FF). A shared tap net whose loads are far apart keeps this sensitivity
 to the route. A group driver next to the tap, with its own net to the unit,
 would take the unit off the shared net. We did not try that.
+
+After release 1.1
+-----------------
+
+The ECO stage now measures each unit's advance at FF on the routed block's
+extraction, which reads the clock report's figures to 0.1 ps, and gives a unit
+under the 60 ps floor the SLVT flavour of its drivers. The flavours share
+footprint and pins, so no wire changes and the extraction stays exact. In run
+``hold-eco`` the short outline's first transpose went from 58.3 to 61.3 ps at
+FF, with hold and setup unchanged; the full outline's units were all over the
+floor and the stage changed nothing there. A first version moved the unit one
+level up the tree instead (28.3 ps earlier on the estimate), which changes two
+clock nets that must then be routed again, and was dropped with the window
+route (run ``hold-eco``).

@@ -25,10 +25,10 @@ dpac-short,core_area_um2,22730.8
 dpac-short,die_area_um2,24105.3
 dpac-short,excepted_endpoints,0
 dpac-short,exceptions,2
-dpac-short,hold_slack_ns,0.005309
+dpac-short,hold_slack_ns,0.005408
 dpac-short,latency_spread_cycles,0
 dpac-short,period_ns,0.909
-dpac-short,power_mw,122.075
+dpac-short,power_mw,122.095
 dpac-short,setup_slack_ns,0.030651
 dpac-short,synth_cells,69129
 dpac-short,timed_endpoints,34406
