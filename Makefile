@@ -10,6 +10,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include tb/gate/gate.mk
 include eco/short/short.mk
+include eco/eco1/eco1.mk
 
 # Model
 model-test:
@@ -52,7 +53,7 @@ signoff: flow-final
 # The globally placed database is made once, with the flow's stages one at a
 # time, then every layout check that reads it runs at the same time as the
 # others.
-CI_FUNCTION = model-test transpose-check function
+CI_FUNCTION = model-test transpose-check function eco1-bench
 CI_LAYOUT = flow-ci flow-ci-test early floorplan-check floorplan-check-test \
   eco-short-floorplan-check eco-short-floorplan-check-test \
   scan-shift scan-shift-test reset-x reset-x-test

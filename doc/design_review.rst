@@ -117,3 +117,74 @@ was worked into the specification in the same way.
      - Bench runs ``reset_packet_tail`` (a mask packet through a reset, payload words
        shaped like headers of each tag, coefficients equal to the tag codes) and
        ``protocol_errors`` (a header in a tile's last cycle).
+
+ECO 1, checkerboard select
+--------------------------
+
+The plan's section on ECO 1 was reviewed once by a review that read the
+requirements, the whole plan and the released design. Each finding was checked
+against the released RTL, bench and run records before the plan changed. Rows
+that name a layout test are open until the ECO levels are built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A new register joined to a neighbouring unit's leaf clock can sit behind a
+       gate that is closed while that unit idles. A tag-5 header with the next tile
+       62 cycles later then leaves ``invert`` at 0. On the free clock, the encode's
+       site register changes while its own gate is closed, and equivalence fails.
+     - high
+     - Each new register takes the clock that the new netlist gives it (its own
+       unit's gated clock or the free clock), joined at the nearest leaf of that
+       clock's tree.
+     - Bench run ``checkerboard`` starts from reset with every unit idle and sends
+       the tile 62 cycles after the tag-5 header (``make eco1-bench``, passes on the
+       patched RTL, fails on the frozen RTL). Open: the same run on each ECO netlist
+       and equivalence of each ECO netlist.
+   * - E2
+     - Copying the whole fan-in cone of a changed register such as ``pad[20]``
+       brings a new add, subtract and select, and sweeps the old cone with its
+       repair buffers, so the frozen placement check counts removed start cells.
+     - medium
+     - Existing nets are reused where the new logic allows, so only the replaced
+       cells die. The RTL registers the site with ``invert`` a stage ahead, so the
+       stage-20 adder keeps its cells and only its select net changes. Swept and
+       new cells are listed by name with reasons.
+     - Open: ``[frozen]`` check of both ECO levels and the ECO script's cell report.
+   * - E3
+     - Stitching each new register after its nearest register picks different
+       chains in the two outlines, so the short outline's shift simulation against
+       the full list fails, or passes only on a list of its own.
+     - medium
+     - Insertion points are fixed once by name, after a named register of the
+       register's own unit, and used in both outlines.
+     - Open: scan shift simulation of ``dpac-short-eco1`` on the chain list of
+       ``dpac-eco1``, and a check that both lists are identical.
+   * - E4
+     - A hold round on the routed extraction adds buffers over the whole core that
+       are not the ECO's, and the incremental route on the whole block runs like a
+       full route and moves neighbouring wires and clock trunks.
+     - medium
+     - Hold is repaired only at the ECO's own endpoints. The route runs alone,
+       budgeted as a full route. Hold at FF and a memory clock advance of at least
+       60 ps after the ECO's route are among ECO 1's targets.
+     - Open: sign-off hold at FF in both modes and the clock report on both ECO
+       levels.
+   * - E5
+     - The protocol-error case sends tag 5 as an unknown tag with bit 0 set, so on
+       the ECO RTL every later tile of the run is inverted and the frozen vectors
+       fail.
+     - low
+     - The case generator's patch takes tag 5 out of the unknown tags, and the copy
+       regenerates the vectors. The interface's error table names tag 5 as known in
+       ECO 1.
+     - Bench run ``protocol_errors`` on the patched RTL (``make eco1-bench``,
+       passes; the frozen vectors fail on the patched RTL). Open: the same run on
+       each ECO netlist.

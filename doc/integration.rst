@@ -20,6 +20,20 @@ views of release 1.1 (run ``release-1.1``) pass ``make handoff-check`` and
 run ``hold-eco``'s final database, in which four clock drivers of the first
 transpose are SLVT.
 
+ECO 1, checkerboard select
+--------------------------
+
+ECO 1 is delivered in both outlines, as the levels ``dpac-eco1`` and
+``dpac-short-eco1``. The top sees no new port, pin or outline, and the latency
+and throughput do not change. The one addition is a packet type on the west
+stream, tag 5, whose header bit 0 sets ``invert`` for every tile that starts after
+it. With ``invert`` set, the tile's checkerboard sites are swapped (see *Interface
+of the DPAC encoder*). The bit resets to 0, so as long as the propagation engine
+sends no tag-5 packet, an ECO 1 block gives exactly the phases of releases 1.0 and
+1.1. Note that releases 1.0 and 1.1 discard tag 5 as an unknown tag, so the same
+stream gives uninverted tiles there. The views of the ECO 1 levels are not made
+yet, so no figure on this page is theirs.
+
 Hand-off views
 --------------
 

@@ -6,6 +6,13 @@ propagation engine on its west edge and a valid-only output stream to the SLM
 formatter on its east edge. Neither stream can be stalled. Configuration arrives
 in-band, as packets between tiles on the input stream.
 
+ECO 1 (checkerboard select) adds one configuration bit, ``invert``, and the packet
+that sets it (tag 5). They are present only in the ECO 1 deliverables, the levels
+``dpac-eco1`` (full outline) and ``dpac-short-eco1`` (short outline). Releases 1.0
+and 1.1 do not have them and discard tag 5 as an unknown tag. ECO 1 changes no
+port, and the latency and throughput stay as given below. Everything else in this
+document holds for all deliverables.
+
 All signals are sampled at the rising edge of ``clk``. In this document a *cycle*
 is the clock period that ends with the edge at which a value is sampled, and "the
 word of cycle t" is the set of input values sampled at the end of cycle t.
@@ -142,6 +149,10 @@ header's bits [23:20] hold the tag.
      - phase offset
      - [7:0] offset
      - none
+   * - 5
+     - checkerboard (ECO 1 only)
+     - [0] invert
+     - none
 
 Header bits not listed are ignored, and so are payload bits [23:16]. Payload words
 that follow a packet with no payload, or that follow a complete mask packet, are
@@ -177,14 +188,18 @@ Configuration registers
      - 8
      - 0
      - Phase offset added in the encode unit, 1/256 turn
+   * - invert
+     - 1
+     - 0
+     - Swaps the two checkerboard sites of a tile (ECO 1 only, see *Output stream*)
    * - mask_loaded[c]
      - 1 each
      - 0
      - Color c has a complete mask; until then its tiles use unity coefficients
 
-Color, scale and offset are captured with each tile start, so a packet changes
-them for every tile that starts after the packet's header and for none that
-started before it. Up to four tiles are in flight at once, and each keeps the
+Color, scale, offset and invert are captured with each tile start, so a packet
+changes them for every tile that starts after the packet's header and for none
+that started before it. Up to four tiles are in flight at once, and each keeps the
 values that it captured.
 
 A mask packet writes the mask of its color as its payload arrives. Its header
@@ -237,6 +252,16 @@ interior, in raster order. Each kept row is 24 cycles with ``out_valid`` high,
 followed by 8 cycles with ``out_valid`` low. ``out_line_start`` is high with
 column 4 of every kept row and ``out_line_end`` with column 27.
 
+Each output phase is the sample's phase plus the arccosine of its amplitude on
+one checkerboard site and minus it on the other (see the plan, section Encode).
+In a tile with invert clear, and in every tile of releases 1.0 and 1.1, sample
+(r, c) takes the sum where r + c is even and the difference where it is odd. A
+tile that captured invert set takes the sum where r + c is odd and the difference
+where it is even. For example, the first phase of a tile, sample (4, 4), is a sum
+with invert clear and a difference with invert set. Hosts that show several
+fields of one image in turn can alternate invert between them, so that the
+residual light of the pattern averages out.
+
 The first phase of a tile, sample (4, 4), is on the outputs exactly 2,278 cycles
 after the tile's start: a tile start in cycle t0 gives ``out_valid`` high with
 ``out_line_start`` in cycle t0 + 2278. This latency is the same for every tile.
@@ -267,7 +292,7 @@ Every error has a defined outcome, and none moves the timing of the pipeline.
    * - Header while a mask packet has payload to come
      - The mask packet is abandoned as above, also when the new header is then
        discarded for an unknown tag or color 3
-   * - Unknown tag (0, 5 to 15)
+   * - Unknown tag (0 and 6 to 15, also 5 in releases 1.0 and 1.1)
      - The header and the payload words after it are discarded
    * - Mask or color packet with color 3
      - Discarded with its payload; color and mask_loaded are unchanged

@@ -207,8 +207,9 @@ sample at row r and column c:
    The finer second table keeps the error near A = 1, where the arccosine is
    steep, under half a unit of the 8-bit output.
 4. Phase with offset: U = (P + 256 * offset) mod 2^16.
-5. Double phase on the checkerboard: V = (U + Q) mod 2^16 where r + c is even,
-   and V = (U - Q) mod 2^16 where it is odd.
+5. Double phase on the checkerboard: V = (U + Q) mod 2^16 where r + c + invert
+   is even, and V = (U - Q) mod 2^16 where it is odd. invert is the tile's
+   checkerboard bit of ECO 1, and 0 in releases 1.0 and 1.1.
 6. Output phase ((V + 128) >> 8) mod 256.
 
 Accuracy. Every forward butterfly rounds, and the inverse FFTs add 1,024 spectral
@@ -476,3 +477,59 @@ maps the register arrays (the FFT delay lines and the encode pipeline) to
 flip-flops one word at a time before its memory passes, because Yosys would
 otherwise merge a delay line's words into two wide words and its registers would
 lose the word index of their RTL names. Every register is then proved by name.
+
+ECO 1, checkerboard select
+--------------------------
+
+Displays that show several double-phase fields of one image in turn can alternate
+the checkerboard between them, so that the residual light of the pattern averages
+out. ECO 1 adds this to the frozen design as a functional ECO on the routed
+databases of both outlines, delivered as the levels ``dpac-eco1`` and
+``dpac-short-eco1``. A new packet (tag 5) sets the configuration bit invert, which
+reset clears and each tile captures at its start like color, scale and offset
+(see *Interface of the DPAC encoder*). The latency stays at 2,278 cycles and the
+throughput at one tile per 1,024 cycles.
+
+In the RTL, invert travels with the tile-start token through the context register
+of every unit, next to color, scale and offset. The encode unit copies it again
+when word 0 reaches stage 18, as it does scale and offset at stage 14, because the
+next tile's token can arrive while the last words are still in the unit. It then
+registers the site of each word a cycle before the word enters stage 19, already
+combined with invert, so the select of the stage-20 adder is a register output
+and the stage gains no gate level. Each new register is clocked by the gated
+clock of its own unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - Loaded
+   * - ``u_ingress/invert``
+     - from header bit 0 of a tag-5 packet, 0 at reset
+   * - ``u_ingress/out_invert``
+     - at an accepted tile start
+   * - ``out_invert`` of ``u_fft_row_fwd``, ``u_transpose_1``, ``u_fft_col_fwd``,
+       ``u_band_limit``, ``u_fft_col_inv``, ``u_transpose_2``, ``u_fft_row_inv``
+     - at the unit's input token
+   * - ``u_encode/invert_input``
+     - at the unit's input token
+   * - ``u_encode/invert``
+     - when word 0 reaches stage 18
+   * - ``u_encode/difference_site``
+     - every cycle, 1 where the word that enters stage 19 takes U - Q
+
+The frozen RTL, tests and scripts stay as they are, so that ``make`` still
+rebuilds releases 1.0 and 1.1. The changes to the RTL, the model, the case
+generator and the testbench are patches in ``eco/eco1`` (``rtl``, ``model``,
+``tests`` and ``tb``), and ``make eco1-copy`` applies them in that order to a
+fresh copy of the sources in ``build/eco1/src``. A patch that does not apply
+exactly stops the build. The copy's ``design.json`` names the copy's files from
+the repository root, as the sign-off command reads them, and the copy's
+testbench reads the cases that the copy's generator writes. Tag 5 is no longer
+among the unknown tags of the protocol-error run, whose cases are generated again
+in the copy. ``make eco1-bench`` runs the lock, design and bench checks of
+``signoff/dpac_eco1.toml`` on the copy.
+``make eco1-synth`` synthesizes the copy with the frozen flow's synthesis settings
+into ``build/eco1-flow``, and its netlist is the one that the ECO levels are
+proved against.
