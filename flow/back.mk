@@ -20,7 +20,7 @@ flow-cts: $(FLOW_FRONT)
 flow-global-route: flow-cts
 	$(FLOW_STAGE) global-route $(FLOW_STAMPS) \
 	  --inputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/cts.mk flow/route.mk \
-	    flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl \
+	    flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl flow/scripts/route_rc.tcl \
 	  --outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
 	  -- "$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-5_1_grt"
 
@@ -34,27 +34,30 @@ flow-route: flow-global-route
 
 # ECO on the routed database: the nets with a pin over a slew or capacitance
 # limit on the extracted wires, in the functional mode at each corner, are split
-# and routed again; a memory group under the clock advance floor takes its
-# clock one level up the tree; hold is repaired on the extraction. Extraction
-# has a session of its own, before and after the change, since it rewrites the
-# wires of the database that it reads. The new wires are routed in a cut-down
-# copy that keeps what lies near windows around the changed nets, and every
-# net that the route changed is merged back whole, also one that reaches
-# beyond the windows. The result is checked against the router's rules in the
-# whole block, over the windows and every changed net. The stage fails on a
-# new marker on a changed net or new cell, and on a changed net that does not
-# carry exactly the window route's wires. With nothing to change, 5_eco.odb
-# is a copy of 5_route.odb.
+# and routed again; a memory group under the clock advance floor gets faster
+# clock drivers; hold is repaired on the extraction. Extraction has a session
+# of its own, before and after the change, since it rewrites the wires of the
+# database that it reads. The changed nets are routed by the router's
+# incremental mode in the whole block. That takes about 24 GB and 70 minutes,
+# as much as the block's first detailed route, so the stage must run alone.
+# It replaced a route in a cut-down copy of the block, whose router moved
+# clock nets across nets that the copy had left out (run hold-eco). The
+# router may move other nets too, so two sessions compare the result with
+# 5_route.odb and run the router's rule check in both, box by box around every
+# shape and cell that differs. The stage fails on a new marker on a changed
+# net or cell, and on a marker that the router itself left on one. With
+# nothing to change, 5_eco.odb is a copy of 5_route.odb.
 FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_flow.sdc constraints/dpac_common.sdc \
   flow/config.mk flow/cts.mk flow/route.mk \
-  flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/route_layers.tcl \
-  flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/merge_eco.tcl \
-  flow/scripts/check_window.tcl flow/scripts/eco_windows.tcl flow/scripts/cts_arrival.tcl
+  flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/route_layers.tcl flow/scripts/route_rc.tcl \
+  flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/check_eco.tcl \
+  flow/scripts/eco_windows.tcl flow/scripts/cts_arrival.tcl
 FLOW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
+# The route's passes are capped so that a route that cannot clear its
+# markers still ends within its budget. The check fails on any marker that
+# the router leaves on a changed net.
 FLOW_ECO_ROUTE_ITERATIONS = 8
-FLOW_ECO_WINDOW_LIMIT = 25
-# um around each changed net's guides. With 5 um, 57 hold buffers' 114 nets
-# made windows over 25% of the full-size core and 33% of the short one.
+# um around each changed shape and cell for the rule check
 FLOW_ECO_WINDOW_MARGIN = 2
 
 # Memory clocks on the extraction: a memory group clocked less than
@@ -66,14 +69,9 @@ FLOW_ECO_MEMORY_FLOOR = 60
 # Hold repair on the extraction (FLOW_ECO_HOLD = 1), with the flow SDC at both
 # corners. An empty margin takes the flow's HOLD_SLACK_MARGIN. The setup margin
 # keeps room for the difference between the new nets' estimates and their
-# extraction. The last session times the result with the same SDC. Each
-# changed net is routed in a window around its guides (route_eco.tcl), and
-# the stage refuses windows over more than FLOW_ECO_WINDOW_LIMIT percent of
-# the core. The round is off: on release 1.1's databases its window route
-# moved clock nets that reach beyond the windows across nets that the
-# cut-down copy had left out, and the window check failed on 59 new markers
-# (run hold-eco).
-FLOW_ECO_HOLD = 0
+# extraction. The last session times the result with the same SDC. The
+# round's buffers are routed in the whole block with the rest of the ECO.
+FLOW_ECO_HOLD = 1
 FLOW_ECO_HOLD_MARGIN =
 FLOW_ECO_HOLD_SETUP_MARGIN = 10
 FLOW_ECO_HOLD_SDC = constraints/dpac_flow.sdc
@@ -83,25 +81,19 @@ flow_eco_steps = ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_route.odb ECO_SPEF=
 	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
 	RUN_LOG_NAME_STEM=5_eco_1_extract && \
 	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) \
-	ECO_WINDOW_LIMIT=$(FLOW_ECO_WINDOW_LIMIT) ECO_WINDOW_MARGIN=$(FLOW_ECO_WINDOW_MARGIN) \
 	ECO_HOLD=$(FLOW_ECO_HOLD) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) \
-	ECO_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) ECO_MEMORY_FLOOR=$(FLOW_ECO_MEMORY_FLOOR) ECO_SPEF=5_route.spef $(1) run \
-	RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_eco_2_route && \
-	ECO_NETS=5_eco_nets.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/merge_eco.tcl \
-	RUN_LOG_NAME_STEM=5_eco_3_merge && \
-	ECO_NETS=5_eco_nets.txt ECO_ODB=5_route.odb ECO_DRC=5_eco_window_before.rpt $(1) run \
-	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl RUN_LOG_NAME_STEM=5_eco_4_window_before && \
-	ECO_NETS=5_eco_nets.txt ECO_ODB=5_eco_window.odb ECO_DRC=5_eco_window_routed.rpt $(1) run \
-	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl RUN_LOG_NAME_STEM=5_eco_4_window_routed && \
-	ECO_NETS=5_eco_nets.txt ECO_ODB=5_eco.odb ECO_DRC=5_eco_window_after.rpt \
-	ECO_DRC_BEFORE=5_eco_window_before.rpt ECO_DRC_WINDOW=5_eco_window_routed.rpt $(1) run \
-	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl RUN_LOG_NAME_STEM=5_eco_5_window_after && \
+	ECO_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) ECO_MEMORY_FLOOR=$(FLOW_ECO_MEMORY_FLOOR) ECO_SPEF=5_route.spef \
+	$(1) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_eco_2_route && \
+	ECO_RESULT=5_eco.odb ECO_DRC=5_eco_check_before.rpt ECO_WINDOW_MARGIN=$(FLOW_ECO_WINDOW_MARGIN) $(1) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_eco.tcl RUN_LOG_NAME_STEM=5_eco_3_check_before && \
+	ECO_RESULT=5_eco.odb ECO_DRC=5_eco_check_after.rpt ECO_DRC_BEFORE=5_eco_check_before.rpt $(1) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_eco.tcl RUN_LOG_NAME_STEM=5_eco_4_check_after && \
 	ECO_SDC=constraints/dpac_func.sdc ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
 	ECO_NETS=5_eco_nets_left.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
-	RUN_LOG_NAME_STEM=5_eco_6_check \
+	RUN_LOG_NAME_STEM=5_eco_5_limits \
 	$(if $(filter 1,$(FLOW_ECO_HOLD))$(FLOW_ECO_MEMORY_FLOOR),&& ECO_SDC=$(FLOW_ECO_HOLD_SDC) ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
 	ECO_SPEF_READ=1 ECO_NETS=5_eco_nets_flow.txt $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
-	RUN_LOG_NAME_STEM=5_eco_7_timing)
+	RUN_LOG_NAME_STEM=5_eco_6_timing)
 
 flow-eco: flow-route
 	$(FLOW_STAGE) eco $(FLOW_STAMPS) \
@@ -109,23 +101,23 @@ flow-eco: flow-route
 	  --outputs $(FLOW_RESULTS)/5_eco.odb \
 	  -- "$(call flow_eco_steps,$(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)')"
 
-# The window check after the ECO must fail on a result with a changed net
-# shorted to its neighbour and a net across the window edge changed outside
-# the window route. It needs a stage that changed something.
+# The rule check after the ECO must fail on a result in which one of the
+# changed nets is shorted to its neighbour. It needs a stage that routed
+# something.
 FLOW_ECO_BAD = $(FLOW_RESULTS)/5_eco_bad
 .PHONY: flow-eco-test
 flow-eco-test: flow-eco
-	test -f $(FLOW_RESULTS)/5_eco_window.txt || \
-	  { echo "the ECO stage in $(FLOW_RESULTS) changed nothing, so its window check cannot be tested there"; exit 1; }
-	ECO_ODB_GOOD=$(FLOW_RESULTS)/5_eco.odb ECO_WINDOW=$(FLOW_RESULTS)/5_eco_window.txt ECO_ODB_BAD=$(FLOW_ECO_BAD).odb \
+	test -f $(FLOW_RESULTS)/5_eco_check.txt || \
+	  { echo "the ECO stage in $(FLOW_RESULTS) routed nothing, so its rule check cannot be tested there"; exit 1; }
+	ECO_ODB_GOOD=$(FLOW_RESULTS)/5_eco.odb ECO_CHECK=$(FLOW_RESULTS)/5_eco_check.txt ECO_ODB_BAD=$(FLOW_ECO_BAD).odb \
 	  $(FLOW_OPENROAD) tests/cases/eco_window_bad.tcl > $(FLOW_ECO_BAD)_edit.log
-	! ECO_NETS=5_eco_nets.txt ECO_ODB=5_eco_bad.odb ECO_DRC=5_eco_window_bad.rpt \
-	  ECO_DRC_BEFORE=5_eco_window_before.rpt ECO_DRC_WINDOW=5_eco_window_routed.rpt $(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_window.tcl \
-	  RUN_LOG_NAME_STEM=5_eco_window_bad > $(FLOW_ECO_BAD).log 2>&1
+	! ECO_RESULT=5_eco_bad.odb ECO_DRC=5_eco_check_bad.rpt ECO_DRC_BEFORE=5_eco_check_before.rpt \
+	  $(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/check_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_check_bad > $(FLOW_ECO_BAD).log 2>&1
 	for rule in $$(sed -n 's/^# rules: //p' tests/cases/eco_window_bad.tcl); do \
-	  grep -q "$$rule" $(FLOW_ECO_BAD).log || { echo "check_window.tcl missed $$rule"; exit 1; }; \
+	  grep -q "$$rule" $(FLOW_ECO_BAD).log || { echo "check_eco.tcl missed $$rule"; exit 1; }; \
 	done
-	echo "the window check failed on the bad ECO result as it must"
+	echo "the rule check failed on the bad ECO result as it must"
 
 # Final report at each corner on a new extraction, and GDS. The platform has
 # no density fill, so the ECO's database is the filled one.
@@ -152,6 +144,21 @@ flow-rc-correlation:
 	RC_CORRELATION_NAME=$(RC_CORRELATION_NAME) $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	  NUM_CORES=4 CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_correlation.tcl \
 	  RUN_LOG_NAME_STEM=$(RC_CORRELATION_NAME)
+
+# The tree step's and global route's wire estimates against the extraction on
+# every net of the routed design of FLOW_WORK, a fit of their RC, and the hold
+# slack of the worst FF endpoints under each estimate. FIT_TREE_RC and
+# FIT_ROUTE_RC, when given, are timed too.
+ESTIMATE_FIT_NAME = estimate_fit
+ESTIMATE_FIT_REPORTS = $(subst /results/,/reports/,$(FLOW_RESULTS))
+.PHONY: flow-estimate-fit
+flow-estimate-fit:
+	FIT_NAME=$(ESTIMATE_FIT_NAME) FIT_SDC=$(CURDIR)/constraints/dpac_func.sdc \
+	  $(if $(FIT_TREE_RC),FIT_TREE_RC=$(abspath $(FIT_TREE_RC))) $(if $(FIT_ROUTE_RC),FIT_ROUTE_RC=$(abspath $(FIT_ROUTE_RC))) \
+	  $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE)' NUM_CORES=4 CORNERS=fast run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/estimate_fit.tcl RUN_LOG_NAME_STEM=$(ESTIMATE_FIT_NAME)
+	python3 flow/scripts/estimate_fit.py $(ESTIMATE_FIT_REPORTS)/$(ESTIMATE_FIT_NAME).csv \
+	  --report $(ESTIMATE_FIT_REPORTS)/$(ESTIMATE_FIT_NAME).rpt
 
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, SDC by mode, and the
 # Liberty models of each mode and corner. Every view of an outline reads the

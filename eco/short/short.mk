@@ -54,7 +54,7 @@ eco-short-cts: eco-short-place
 eco-short-global-route: eco-short-cts
 	$(FLOW_STAGE) global-route $(ECO_SHORT_STAMPS) \
 	  --inputs $(ECO_SHORT_RESULTS)/4_cts.odb $(ECO_SHORT_RESULTS)/4_cts.sdc flow/config.mk flow/cts.mk \
-	    flow/route.mk flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl \
+	    flow/route.mk flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl flow/scripts/route_rc.tcl \
 	  --outputs $(ECO_SHORT_RESULTS)/5_1_grt.odb $(ECO_SHORT_RESULTS)/5_1_grt.sdc \
 	  -- "$(ECO_SHORT_ORFS) do-5_1_grt"
 
@@ -71,7 +71,7 @@ eco-short-eco: eco-short-route
 	  --outputs $(ECO_SHORT_RESULTS)/5_eco.odb \
 	  -- "$(call flow_eco_steps,$(ECO_SHORT_ORFS))"
 
-# The ECO's window check on a bad result (flow-eco-test) in this outline,
+# The ECO's rule check on a bad result (flow-eco-test) in this outline,
 # whose release database had a net to split
 .PHONY: eco-short-eco-test
 eco-short-eco-test: eco-short-eco

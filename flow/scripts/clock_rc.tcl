@@ -8,3 +8,10 @@
 # up to 21 ps high; with these values the mean came within 5.3 ps of the
 # extraction and each memory's advance within 5.5 ps.
 set_wire_rc -clock -resistance 2.64E-02 -capacitance 1.14E-01
+
+# Signal wires at the fast corner, where hold binds: the capacitance fitted to
+# the extraction of the routed block (run estimate-fit). The platform's value
+# read a median 1.04 times the extracted wire capacitance.
+if {"fast" in [sta::scenes]} {
+  set_wire_rc -signal -corner fast -resistance 5.8e-2 -capacitance 1.57E-01
+}

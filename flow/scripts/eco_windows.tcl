@@ -1,9 +1,7 @@
-# Windows of the routed-database ECO. The area around the changed nets is
-# marked on a grid of square bins; a box (database units, {xMin yMin xMax
-# yMax}) is near the windows when it touches a marked bin. route_eco.tcl,
-# merge_eco.tcl and check_window.tcl share the marked area through
-# 5_eco_window.txt, whose first line lists it as rectangles and whose second
-# names the changed nets.
+# Check boxes of the routed-database ECO and the router's marker reports.
+# The area around the shapes and cells that the ECO changed is marked on a
+# grid of square bins (database units, boxes as {xMin yMin xMax yMax}).
+# check_eco.tcl keeps the marked area in 5_eco_check.txt as rectangles.
 
 namespace eval eco {
   variable bin 0
@@ -34,17 +32,13 @@ proc eco_bins_mark {boxes} {
   }
 }
 
-# Whether a box touches a marked bin
-proc eco_bins_touch {x1 y1 x2 y2} {
-  lassign [eco_bin_range $x1 $y1 $x2 $y2] i1 j1 i2 j2
-  for {set i $i1} {$i <= $i2} {incr i} {
-    for {set j $j1} {$j <= $j2} {incr j} {
-      if {[info exists eco::marked($i,$j)]} {
-        return 1
-      }
-    }
+# Marks the bins of rectangles from eco_bins_rects again. Their edges lie on
+# bin edges, so the bins beyond the upper edges stay clear.
+proc eco_bins_fill {rects} {
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    eco_bins_mark [list [list $x1 $y1 [expr {$x2 - 1}] [expr {$y2 - 1}]]]
   }
-  return 0
 }
 
 # Whether every bin that a box touches is marked
@@ -58,10 +52,6 @@ proc eco_bins_inside {x1 y1 x2 y2} {
     }
   }
   return 1
-}
-
-proc eco_bins_area {} {
-  expr {double([array size eco::marked]) * $eco::bin * $eco::bin}
 }
 
 # The marked bins as rectangles: runs along each row of bins, and runs of
@@ -132,14 +122,6 @@ proc eco_area {boxes} {
   return $area
 }
 
-# The bounding box of boxes
-proc eco_bounds {boxes} {
-  list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
-    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
-    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
-    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-}
-
 # Boxes for the rule check: neighbouring rectangles share a box as long as
 # the box is at most half again the area that they cover. A check takes
 # about 22 ms per square um of box on the full-size block, and one over the
@@ -168,4 +150,81 @@ proc eco_check_boxes {rects} {
     }
   }
   lmap cluster $clusters {lrange $cluster 0 3}
+}
+
+# Markers of a router report (detailed_route -output_drc, drt::check_drc) as
+# {type sources layer x1 y1 x2 y2 text}, with sources as {kind name} pairs,
+# the box in um and text the marker's own lines. A line or marker that does
+# not follow the report's format is an error, so nothing is skipped unread.
+proc eco_read_markers {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set markers {}
+  set entry {}
+  set number 0
+  foreach line [concat $lines [list "violation type: end"]] {
+    incr number
+    set text [string trim $line]
+    if {$text eq ""} {
+      continue
+    }
+    if {[regexp {^violation type: (.+)$} $text -> type]} {
+      if {[llength $entry]} {
+        if {![dict exists $entry layer]} {
+          error "$path, marker ending before line $number has no bbox line"
+        }
+        lappend markers [list [dict get $entry type] [dict get $entry sources] [dict get $entry layer] \
+          {*}[dict get $entry box] [join [dict get $entry lines] \n]]
+      }
+      set entry [dict create type $type lines [list $line]]
+      continue
+    }
+    if {![llength $entry] || [dict exists $entry layer]} {
+      error "$path, line $number is outside a marker: $line"
+    }
+    dict lappend entry lines $line
+    if {[regexp {^srcs:(.*)$} $text -> list]} {
+      if {[dict exists $entry sources]} {
+        error "$path, line $number is a second srcs line: $line"
+      }
+      # Names are split at white space, not read as a Tcl list, since they
+      # hold backslashes and brackets
+      set sources {}
+      foreach token [regexp -all -inline {\S+} $list] {
+        if {$token eq "obstruction:"} {
+          lappend sources [list obstruction ""]
+        } elseif {[regexp {^(net|inst|iterm|bterm):(.+)$} $token -> kind name]} {
+          lappend sources [list $kind $name]
+        } else {
+          error "$path, line $number has an unknown source $token: $line"
+        }
+      }
+      dict set entry sources $sources
+    } elseif {[regexp {^(comment|congestion information): } $text]} {
+      continue
+    } elseif {[regexp {^bbox = \(\s*(\S+),\s*(\S+)\s*\)\s*-\s*\(\s*(\S+),\s*(\S+)\s*\) on Layer (\S+)$} $text \
+          -> x1 y1 x2 y2 layer]} {
+      foreach value [list $x1 $y1 $x2 $y2] {
+        if {![string is double -strict $value]} {
+          error "$path, line $number has a coordinate that is not a number: $line"
+        }
+      }
+      if {![dict exists $entry sources]} {
+        error "$path, line $number comes before the marker's srcs line: $line"
+      }
+      dict set entry box [list $x1 $y1 $x2 $y2]
+      dict set entry layer $layer
+    } else {
+      error "$path, line $number is not part of the report's format: $line"
+    }
+  }
+  return $markers
+}
+
+# A marker's type, layer and box, without its sources. The same place is
+# reported with other sources once a net's name or a cell changes.
+proc eco_marker_place {marker} {
+  lassign $marker type sources layer x1 y1 x2 y2
+  list $type $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {format %.4f $value}]
 }

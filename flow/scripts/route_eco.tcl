@@ -1,14 +1,14 @@
 # ECO on the routed database: split the nets over a slew or capacitance limit,
 # give a memory group faster drivers where the routed wires left its clock
-# under the floor, repair hold on the extraction if asked, then route only the
-# changed nets again
+# under the floor, repair hold on the extraction if asked, then route the
+# changed nets again in the whole block
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
-file delete -force $::env(RESULTS_DIR)/5_eco_window.txt
+file delete -force $::env(RESULTS_DIR)/5_eco_routed.txt $::env(RESULTS_DIR)/5_eco_check.txt
 
 # Failing nets, from the extraction check
 set list [open $::env(RESULTS_DIR)/$::env(ECO_NETS)]
@@ -232,99 +232,18 @@ if {[llength $changed] > 12} {
 }
 utl::info FLW 988 "[llength $buffers] cells placed, [llength $changed] nets to route: [join $shown {, }]."
 global_route -end_incremental
-write_db $::env(RESULTS_DIR)/5_eco_edit.odb
 
-# The changed nets are routed in a copy cut down to their surroundings, and
-# merge_eco.tcl brings the new wires back. On the whole block, the router's
-# first passes build every region with all its nets even when only a few are
-# unrouted, which took as much memory as the original routing. The windows
-# are the changed nets' route guides grown by a margin, marked on a grid of
-# bins, so that hold buffers spread over the core give many small windows
-# and not one box over all of them. Nets that reach into a window stay whole
-# with their cells, so the router sees every shape within the margin and
-# more; a new wire that breaks a rule against a net left out lies inside a
-# window, where the check after the merge looks.
-source [file join [file dirname [info script]] eco_windows.tcl]
-set margin [expr {round($::env(ECO_WINDOW_MARGIN) * $dbu)}]
-eco_bins_reset [expr {2 * $dbu}]
-foreach net $changed {
-  set boxes [lmap guide [$net getGuides] {$guide getBox}]
-  if {[llength $boxes] == 0} {
-    utl::error FLW 997 "Changed net [$net getName] has no route guide."
-  }
-  eco_bins_mark [lmap box $boxes {list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]}]
-}
-set windows [eco_bins_rects]
-
-# Windows over most of the core are a full detailed route. One window over
-# the whole full-size core, for 60 hold buffers spread across it, passed
-# 25 GB in track assignment and was killed.
-set core [$block getCoreArea]
-set share [expr {100.0 * [eco_bins_area] / ([$core dx] * double([$core dy]))}]
-if {$share > $::env(ECO_WINDOW_LIMIT)} {
-  utl::error FLW 998 "The routing windows cover [format %.1f $share]% of the core,\
-    more than the stage's limit of $::env(ECO_WINDOW_LIMIT)%."
-}
-set file [open $::env(RESULTS_DIR)/5_eco_window.txt w]
-puts $file $windows
-puts $file [lmap net $changed {$net getName}]
-close $file
-proc in_window {box} {
-  eco_bins_touch [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-# Nets near a window stay whole, with all their cells, and the rest goes
-set kept_insts [dict create]
-set dropped_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set near [expr {$net in $changed}]
-  foreach guide [$net getGuides] {
-    if {$near} {
-      break
-    }
-    set near [in_window [$guide getBox]]
-  }
-  foreach iterm [$net getITerms] {
-    if {$near} {
-      break
-    }
-    set near [in_window [[$iterm getInst] getBBox]]
-  }
-  if {$near} {
-    foreach iterm [$net getITerms] {
-      dict set kept_insts [$iterm getInst] 1
-    }
-  } else {
-    lappend dropped_nets $net
-  }
-}
-foreach net $dropped_nets {
-  odb::dbNet_destroy $net
-}
-set dropped_insts 0
-foreach inst [$block getInsts] {
-  if {![dict exists $kept_insts $inst] && ![in_window [$inst getBBox]]} {
-    odb::dbInst_destroy $inst
-    incr dropped_insts
-  }
-}
-lassign [eco_bounds $windows] xmin ymin xmax ymax
-utl::info FLW 999 "Routing windows over [format %.1f $share]% of the core, [llength $windows] rectangles\
-  within ([expr {$xmin / $dbu}] [expr {$ymin / $dbu}]) ([expr {$xmax / $dbu}] [expr {$ymax / $dbu}]) um:\
-  [llength [$block getNets]] nets and [llength [$block getInsts]] cells kept,\
-  [llength $dropped_nets] nets and $dropped_insts cells left out."
-
-# A pin that loses its access points stops the router (DRT-1231), also on nets
-# that were not changed. Their wires go too, and the route starts again.
-# The passes are capped. In a window where the router could not clear every
-# marker, each pass after the sixth took about 3 minutes, and the window
-# check in the whole block decides in any case.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+# Route in the whole block. The router's incremental mode still builds each
+# of its regions with every net that crosses it, so this takes about as much
+# as the block's first detailed route (24 GB and 70 minutes). It may also
+# move neighbouring wires and clock trunks, which check_eco.tcl compares
+# afterwards. A pin that loses its access points stops the router (DRT-1231),
+# also on nets that were not changed. Their wires go too, and the route
+# starts again.
+set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+file delete -force $report
+set_thread_count $::env(NUM_CORES)
+set route_args [list -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
@@ -332,7 +251,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$log\n$message"]
   if {$attempt == 3 || [llength $pins] == 0} {
     error $message
   }
@@ -342,9 +261,37 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {$net ni $changed} {
+      lappend changed $net
+    }
   }
 }
-if {![file exists $::env(REPORTS_DIR)/5_eco_drc.rpt]} {
-  close [open $::env(REPORTS_DIR)/5_eco_drc.rpt w]
+
+# The router's final markers in the whole block; check_eco.tcl fails on any
+# of them on a changed net or cell. The router writes no report when it
+# ends clean, so its own last count decides whether a missing one is empty.
+if {![file exists $report]} {
+  set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+  if {[llength $counts] == 0 || [lindex $counts end] != 0} {
+    utl::error FLW 1011 "The router wrote no marker report ($report) and did not end clean."
+  }
+  close [open $report w]
 }
-write_db $::env(RESULTS_DIR)/5_eco_window.odb
+set file [open $report]
+set left [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+utl::info FLW 1008 "Routed in the whole block in $attempt attempts, $::env(NUM_CORES) threads:\
+  the router left $left markers, see $report."
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+write_db $::env(RESULTS_DIR)/5_eco.odb
+
+# Nets routed again, for the rule check
+set file [open $::env(RESULTS_DIR)/5_eco_routed.txt w]
+foreach net $changed {
+  puts $file [$net getName]
+}
+close $file

@@ -1,14 +1,20 @@
-# An ECO result with a changed net shorted to its neighbour in the window and
-# a net across the edge of the first window given one more path, which the after-check of
-# check_window.tcl must both report
-# rules: FLW-1004 FLW-1006 FLW-1007
+# An ECO result with a changed net shorted to its neighbour, which the rule
+# check of check_eco.tcl after the ECO must report
+# rules: FLW-1004 FLW-1007
 
 read_db $::env(ECO_ODB_GOOD)
 set block [ord::get_db_block]
-set file [open $::env(ECO_WINDOW)]
-lassign [lindex [gets $file] 0] xmin ymin xmax ymax
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] .. .. flow scripts eco_windows.tcl]
+
+# The area that the check covered before the ECO, and the changed nets
+set file [open $::env(ECO_CHECK)]
+set margin [expr {round([gets $file] * $dbu)}]
+set checked [gets $file]
 set changed [gets $file]
 close $file
+eco_bins_reset [expr {2 * $dbu}]
+eco_bins_fill $checked
 
 # Wire segments of a net as {layer xMin yMin xMax yMax}
 proc segments {net} {
@@ -48,46 +54,65 @@ proc add_path {net segment} {
   $encoder end
 }
 
-proc inside {segment} {
-  global xmin ymin xmax ymax
+# The middle um of a segment, or all of a shorter one
+proc middle {segment} {
+  global dbu
   lassign $segment layer x1 y1 x2 y2
-  expr {$x1 >= $xmin && $y1 >= $ymin && $x2 <= $xmax && $y2 <= $ymax}
+  if {$x2 - $x1 >= $y2 - $y1} {
+    set cut [expr {max(0, ($x2 - $x1 - $dbu) / 2)}]
+    return [list $layer [expr {$x1 + $cut}] $y1 [expr {$x2 - $cut}] $y2]
+  }
+  set cut [expr {max(0, ($y2 - $y1 - $dbu) / 2)}]
+  list $layer $x1 [expr {$y1 + $cut}] $x2 [expr {$y2 - $cut}]
 }
 
-# One M2 or M3 segment of another net in the window, copied into the first
-# changed net, and one segment of a net that also runs outside the window,
-# repeated in its own wire
-set eco [$block findNet [lindex $changed 0]]
-set victim ""
-set crossing ""
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $changed} {
-    continue
+# The middle of an M2 or M3 segment of an unchanged net within the margin of
+# a changed net's segment, to be copied into the changed net. The copy, with
+# the margin around it, must lie in the checked area, so that the check after
+# the ECO compares it with the check before.
+proc neighbour_segment {net} {
+  global block changed margin
+  set near {}
+  foreach segment [segments $net] {
+    lassign $segment layer x1 y1 x2 y2
+    lappend near [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
   }
-  set own [segments $net]
-  set inner {}
-  foreach segment $own {
-    if {[inside $segment]} {
-      lappend inner $segment
+  foreach other [$block getNets] {
+    if {[$other isSpecial] || [$other getWire] eq "NULL" || [$other getName] in $changed} {
+      continue
+    }
+    foreach segment [segments $other] {
+      lassign $segment layer x1 y1 x2 y2
+      if {[$layer getName] ni {M2 M3} || ![eco_touches $near $x1 $y1 $x2 $y2]} {
+        continue
+      }
+      set piece [middle $segment]
+      lassign $piece layer x1 y1 x2 y2
+      if {[eco_bins_inside [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+            [expr {$x2 + $margin}] [expr {$y2 + $margin}]]} {
+        return [list $other $piece]
+      }
     }
   }
-  if {[llength $inner] == 0} {
+  return {}
+}
+set victim ""
+foreach name $changed {
+  set eco [$block findNet $name]
+  if {$eco eq "NULL" || [$eco getWire] eq "NULL"} {
     continue
   }
-  if {$victim eq "" && [[lindex $inner 0 0] getName] in {M2 M3}} {
-    set victim $net
-    add_path $eco [lindex $inner 0]
-  } elseif {$crossing eq "" && [llength $inner] < [llength $own]} {
-    set crossing $net
-    add_path $net [lindex $inner 0]
-  }
-  if {$victim ne "" && $crossing ne ""} {
+  lassign [neighbour_segment $eco] victim segment
+  if {$victim ne ""} {
     break
   }
 }
-if {$victim eq "" || $crossing eq ""} {
-  error "No net to short or to extend in the window."
+if {$victim eq ""} {
+  error "No changed net with an unchanged neighbour on M2 or M3 in the checked area."
 }
-puts "shorted [$eco getName] to [$victim getName], extended [$crossing getName]"
+add_path $eco $segment
+lassign $segment layer x1 y1 x2 y2
+puts "shorted [$eco getName] to [$victim getName] on [$layer getName]\
+  at ([expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]) ([expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]) um"
 
 write_db $::env(ECO_ODB_BAD)
