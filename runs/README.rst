@@ -162,6 +162,15 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 router, 0 deck
      - 9,434; 9,451
+   * - ``estimate-fit``
+     - release 1.1's full outline rebuilt from a clean build folder; estimates
+       against the extraction, 22 worst FF hold endpoints
+     - +35.8
+     - 0
+     - +0.27 (FF, extraction)
+     - 
+     - 
+     - 
    * - ``bench-w14``
      - RTL bench and mutants, W = 14
      - 
