@@ -446,10 +446,14 @@ full-size run left 17 scan-enable pins of one 74-load net at up to 325 ps). So
 the flow checks slew and capacitance on the extracted routed design in mode
 ``func`` at both corners, before the final report (``make flow-eco``). Each net
 with a pin over a limit gets its loads split in two halves by location, each
-half behind a new buffer, and only the changed nets are routed again, in a copy
-of the block cut down to their surroundings. Every other wire is kept. The
-extraction has a session of its own, because it rewrites the wires of the
-database that it reads. Both outlines run this stage, and it leaves the routed
+half behind a new buffer, and the changed nets are routed again by the router's
+incremental mode on the whole block, which keeps the other wires but may move
+neighbours and clock trunks. That route takes about as much memory and time as
+the block's first detailed route (some 24 GB and 70 minutes), so it runs alone.
+The stage then checks the router's rules in boxes around every shape that
+changed, on the routed block before and on the result after, and fails on a new
+marker on a changed net or cell. The extraction has a session of its own,
+because it rewrites the wires of the database that it reads. Both outlines run this stage, and it leaves the routed
 database as it is when nothing fails.
 
 The power grid has M1 and M2 rails and straps on M5 to M9. M6 and M8 both run

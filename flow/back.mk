@@ -50,7 +50,7 @@ flow-route: flow-global-route
 FLOW_ECO_INPUTS = constraints/dpac_func.sdc constraints/dpac_flow.sdc constraints/dpac_common.sdc \
   flow/config.mk flow/cts.mk flow/route.mk \
   flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/route_layers.tcl flow/scripts/route_rc.tcl \
-  flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/check_eco.tcl \
+  flow/scripts/extract_limits.tcl flow/scripts/route_eco.tcl flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl flow/scripts/check_eco.tcl \
   flow/scripts/eco_windows.tcl flow/scripts/cts_arrival.tcl
 FLOW_ECO_BUFFER = BUFx6f_ASAP7_75t_L
 # The route's passes are capped so that a route that cannot clear its

@@ -10,8 +10,19 @@ patience = 4
 
 [files]
 synth = "build/eco1-flow/results/asap7/dpac/base/1_2_yosys.v"
-odb = "build/eco1-layout/dpac_short_eco1.odb"
-gds = "build/eco1-layout/dpac_short_eco1.gds"
+odb = "build/eco1-short-layout/results/asap7/dpac/base/6_final.odb"
+gds = "build/eco1-short-layout/results/asap7/dpac/base/6_final.gds"
+
+[frozen]
+start = "build/eco-short/results/asap7/dpac/base/6_final.odb"
+keep = ["ports", "pins", "placement"]
+# Swept by the patch, since the new site register replaces their select:
+# _06790_, _06805_ and _06826_ lost every load to it, and _06789_ drove only
+# them. The new registers, gates and hold buffers are no start cells, so
+# placement does not compare them, and a name here that matches no change
+# fails the check.
+except = ["u_encode/_06789_", "u_encode/_06790_", "u_encode/_06805_", "u_encode/_06826_"]
+reason = "ECO 1 keeps every start cell in place and removes only the four cells of the encode unit's old site select that its patch sweeps; the west, east and south pins keep their shapes"
 
 [[mode]]
 name = "func"

@@ -17,3 +17,118 @@ ECO1_FLOW_WORK = build/eco1-flow
 .PHONY: eco1-synth
 eco1-synth: eco1-copy
 	$(MAKE) --no-print-directory flow-synth FLOW_DESIGN_JSON=$(ECO1_SRC)/flow_design.json FLOW_WORK=$(ECO1_FLOW_WORK)
+
+# Layout of ECO 1 on the routed final database of each outline. An
+# outline's work folder takes the ECO stage's file names, so that the
+# stage's placement, route and rule check run unchanged: 5_route.odb is a
+# copy of the base's 6_final.odb, and layout.tcl writes 5_eco.odb. The
+# route is the ECO stage's whole-block route (about 24 GB and 70 minutes),
+# so a layout run must run alone. The final report and GDS are then made
+# from 6_1_fill.odb as in the base's final stage.
+ECO1_PATCH = build/eco1-patch/patch.json
+ECO1_SCAN_POINTS = eco/eco1/scan_points.json
+ECO1_CHAINS = $(FLOW_RESULTS)/scan_chains.json
+ECO1_WORK = build/eco1-layout
+ECO1_SHORT_WORK = build/eco1-short-layout
+ECO1_RESULTS = $(ECO1_WORK)/results/asap7/dpac/base
+ECO1_SHORT_RESULTS = $(ECO1_SHORT_WORK)/results/asap7/dpac/base
+ECO1_LAYOUT_INPUTS = $(ECO1_PATCH) $(ECO1_SCAN_POINTS) $(ECO1_CHAINS) eco/eco1/layout.tcl \
+  flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl $(FLOW_ECO_INPUTS)
+ECO1_FINAL_INPUTS = flow/config.mk flow/final.mk flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl \
+  flow/scripts/final_corners.tcl
+
+# $(call eco1_orfs,work folder)
+eco1_orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) \
+	WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# $(call eco1_layout_run,work folder,base results folder,route 1 or 0)
+eco1_layout_run = mkdir -p $(1)/results/asap7/dpac/base && \
+	cp $(2)/6_final.odb $(1)/results/asap7/dpac/base/5_route.odb && \
+	cp $(2)/6_final.sdc $(1)/results/asap7/dpac/base/5_route.sdc && \
+	ECO1_ROUTE=$(3) ECO1_PATCH=$(ECO1_PATCH) ECO1_SCAN_POINTS=$(ECO1_SCAN_POINTS) ECO1_CHAINS=$(ECO1_CHAINS) \
+	ECO1_BASE_SPEF=$(2)/6_final.spef ECO1_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) \
+	ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) \
+	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=5_eco1_1_layout
+
+# $(call eco1_layout_steps,work folder,base results folder)
+eco1_layout_steps = $(call eco1_layout_run,$(1),$(2),1) && \
+	ECO_RESULT=5_eco.odb ECO_DRC=5_eco_check_before.rpt ECO_WINDOW_MARGIN=$(FLOW_ECO_WINDOW_MARGIN) \
+	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_eco.tcl RUN_LOG_NAME_STEM=5_eco1_2_check_before && \
+	ECO_RESULT=5_eco.odb ECO_DRC=5_eco_check_after.rpt ECO_DRC_BEFORE=5_eco_check_before.rpt \
+	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_eco.tcl RUN_LOG_NAME_STEM=5_eco1_3_check_after
+
+# $(call eco1_final_steps,work folder)
+eco1_final_steps = cp $(1)/results/asap7/dpac/base/5_eco.odb $(1)/results/asap7/dpac/base/6_1_fill.odb && \
+	$(call eco1_orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: eco1-layout eco1-short-layout eco1-layout-edit
+eco1-layout: flow-final
+	$(FLOW_STAGE) layout $(ECO1_WORK)/stamps \
+	  --inputs $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef) $(ECO1_LAYOUT_INPUTS) \
+	  --outputs $(ECO1_RESULTS)/5_eco.odb $(ECO1_RESULTS)/scan_chains.json \
+	  -- "$(call eco1_layout_steps,$(ECO1_WORK),$(FLOW_RESULTS))"
+	$(FLOW_STAGE) final $(ECO1_WORK)/stamps \
+	  --inputs $(ECO1_RESULTS)/5_eco.odb $(ECO1_RESULTS)/5_route.sdc $(ECO1_FINAL_INPUTS) \
+	  --outputs $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds \
+	  -- "$(call eco1_final_steps,$(ECO1_WORK))"
+
+eco1-short-layout: eco-short-final
+	$(FLOW_STAGE) layout $(ECO1_SHORT_WORK)/stamps \
+	  --inputs $(addprefix $(ECO_SHORT_RESULTS)/6_final.,odb sdc spef) $(ECO1_LAYOUT_INPUTS) \
+	  --outputs $(ECO1_SHORT_RESULTS)/5_eco.odb $(ECO1_SHORT_RESULTS)/scan_chains.json \
+	  -- "$(call eco1_layout_steps,$(ECO1_SHORT_WORK),$(ECO_SHORT_RESULTS))"
+	$(FLOW_STAGE) final $(ECO1_SHORT_WORK)/stamps \
+	  --inputs $(ECO1_SHORT_RESULTS)/5_eco.odb $(ECO1_SHORT_RESULTS)/5_route.sdc $(ECO1_FINAL_INPUTS) \
+	  --outputs $(ECO1_SHORT_RESULTS)/6_final.odb $(ECO1_SHORT_RESULTS)/6_final.gds \
+	  -- "$(call eco1_final_steps,$(ECO1_SHORT_WORK))"
+
+# Patch, placement, clocks, scan and hold of one outline without the route,
+# for a look at the change before the route's budget is spent: 5_eco1_edit.odb,
+# the report 5_eco1.rpt and scan_chains.json in ECO1_EDIT_WORK
+ECO1_EDIT_BASE = $(FLOW_RESULTS)
+ECO1_EDIT_WORK = build/eco1-layout-edit
+eco1-layout-edit:
+	$(call eco1_layout_run,$(ECO1_EDIT_WORK),$(ECO1_EDIT_BASE),0)
+
+# Both outlines must end with the same chain list, and the comparison must
+# fail on a list with two registers of chain 0 swapped
+eco1_same_chains = python3 -c 'import json, sys; \
+	first, second = (json.load(open(path))["chains"] for path in sys.argv[1:]); \
+	differ = [one["scan_in"] for one, other in zip(first, second) if one != other]; \
+	differ += [] if len(first) == len(second) else ["the number of chains"]; \
+	print("ECO 1 chain lists " + ("differ in " + ", ".join(differ) if differ else "are the same")); \
+	sys.exit(1 if differ else 0)' $(1) $(2)
+ECO1_CHAINS_BAD = $(ECO1_WORK)/tests/scan_chains_swapped.json
+.PHONY: eco1-chains-check eco1-chains-check-test
+eco1-chains-check: eco1-layout eco1-short-layout
+	$(call eco1_same_chains,$(ECO1_RESULTS)/scan_chains.json,$(ECO1_SHORT_RESULTS)/scan_chains.json)
+
+eco1-chains-check-test: eco1-layout
+	mkdir -p $(dir $(ECO1_CHAINS_BAD))
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); names = data["chains"][0]["registers"]; \
+	  names[0], names[1] = names[1], names[0]; json.dump(data, open(sys.argv[2], "w"))' \
+	  $(ECO1_RESULTS)/scan_chains.json $(ECO1_CHAINS_BAD)
+	! $(call eco1_same_chains,$(ECO1_RESULTS)/scan_chains.json,$(ECO1_CHAINS_BAD)) > $(ECO1_CHAINS_BAD).log
+	grep "differ in scan_in\[0\]$$" $(ECO1_CHAINS_BAD).log
+
+# Scan shift of each outline's ECO database, both along the full outline's
+# ECO chain list
+.PHONY: eco1-scan-shift eco1-short-scan-shift
+eco1-scan-shift: eco1-layout
+	$(MAKE) --no-print-directory scan-shift GATE_RESULTS=$(ECO1_RESULTS) GATE_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  GATE_CHAINS=$(ECO1_RESULTS)/scan_chains.json GATE_WORK=build/gate-eco1
+
+eco1-short-scan-shift: eco1-short-layout eco1-layout
+	$(MAKE) --no-print-directory scan-shift GATE_RESULTS=$(ECO1_SHORT_RESULTS) \
+	  GATE_ODB=$(ECO1_SHORT_RESULTS)/6_final.odb GATE_CHAINS=$(ECO1_RESULTS)/scan_chains.json \
+	  GATE_WORK=build/gate-eco1-short
+
+# Clock report of each outline's ECO database: skew, port registers and the
+# memory clock advance at FF after the ECO's route
+.PHONY: eco1-clock-report eco1-short-clock-report
+eco1-clock-report: eco1-layout
+	$(MAKE) --no-print-directory -o flow-cts flow-clock-report FLOW_WORK=$(ECO1_WORK) FLOW_CLOCK_STAGE=6_final
+
+eco1-short-clock-report: eco1-short-layout
+	$(MAKE) --no-print-directory -o flow-cts flow-clock-report FLOW_WORK=$(ECO1_SHORT_WORK) FLOW_CLOCK_STAGE=6_final
