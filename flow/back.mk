@@ -72,7 +72,9 @@ FLOW_ECO_MEMORY_FLOOR = 60
 # extraction. The last session times the result with the same SDC. The
 # round's buffers are routed in the whole block with the rest of the ECO.
 FLOW_ECO_HOLD = 1
-FLOW_ECO_HOLD_MARGIN =
+# A round that reached 10.0 ps on the new nets' estimates read 9.6 ps once
+# they were routed and extracted (run hold-incremental), so it aims 1 ps higher.
+FLOW_ECO_HOLD_MARGIN = 11
 FLOW_ECO_HOLD_SETUP_MARGIN = 10
 FLOW_ECO_HOLD_SDC = constraints/dpac_flow.sdc
 

@@ -1,0 +1,62 @@
+hold-incremental: the hold margin with fitted estimates and the ECO's route in the whole block
+===============================================================================================
+
+The plan's 10 ps of hold margin reached sign-off at FF as +0.27 ps (full outline)
+and +5.4 ps (short) in release 1.1 and run ``hold-eco``. Two attempts at a last
+repair on the routed extraction had failed before: the whole-block route of run
+``route-eco-whole`` was killed at 25.1 GB beside other sign-off runs, and the
+window routes of run ``hold-eco`` moved clock trunks across nets that their
+cut-down copies had left out. This third attempt corrects the estimate at its
+cause and routes the hold round's buffers with the router's incremental mode on
+the whole routed block.
+
+Both outlines were built from a clean build folder on this machine, with
+``FLOW_THREADS=8`` and OpenROAD 26Q2. The stages up to global placement are
+those of release 1.1 (unchanged inputs).
+
+Changes
+-------
+
+* Commit c607aa1 gives the fast corner's estimates the wire capacitance fitted
+  to the extraction (run ``estimate-fit``): ``route_rc.tcl`` for global route
+  and the ECO stage, ``clock_rc.tcl`` for the tree step's signal wires. The slow
+  corner keeps its values.
+* The same commit turns the ECO stage's hold round on and routes every change in
+  the whole block (``eco_route.tcl``). The cut-down copy, the merge and the
+  window limit are gone. The rule check now compares boxes around every shape
+  that changed, on the routed block before and on the result after, and fails on
+  a new marker on a changed net or cell (``check_eco.tcl``).
+
+Full outline, hold round at 10 ps
+---------------------------------
+
+The tree step and global route repaired hold on the new estimates::
+
+    4_1_cts:  [INFO RSZ-0032] Inserted 2445 hold buffers.
+              [INFO FLW-0974] After the tree at fast: setup WNS 358.5 ps, TNS 0.0 ps, hold WNS 6.2 ps.
+    5_1_grt:  [INFO RSZ-0046] Found 134 endpoints with hold violations.
+              [INFO RSZ-0032] Inserted 138 hold buffers.
+
+On the routed block's extraction, hold at FF with the flow SDC came out at
++6.8 ps, against +0.2 ps in release 1.1 on the same placement. The ECO stage's
+round then repaired it to 10 ps and routed the buffers in the whole block::
+
+    [INFO FLW-0993] Before the ECO's changes at fast: setup WNS 390.3 ps, hold WNS 6.8 ps.
+    [INFO RSZ-0032] Inserted 27 hold buffers.
+    [INFO FLW-0994] After hold repair at fast, new nets estimated: setup WNS 390.3 ps, hold WNS 10.0 ps.
+    [INFO FLW-0988] 27 cells placed, 54 nets to route: ...
+    [INFO DRT-0267] cpu time = 02:17:23, elapsed time = 00:19:30, memory = 22567.68 (MB), peak = 24580.39 (MB)
+    [INFO FLW-1008] Routed in the whole block in 1 attempts, 8 threads: the router left 0 markers
+    [INFO FLW-1005] 92 nets with other wires than in the routed block (0 more with only another encoding) and 27 new, removed, moved or resized cells.
+    [INFO FLW-1015] Rule check over 41 boxes, 21.8% of the core.
+    [INFO FLW-1002] Router rule markers in the boxes: 94 before the ECO, 94 after it, 0 new, 0 of them on changed nets or cells.
+
+The router changed the wires of 38 nets besides the 54 it was given, among them
+``clk`` and the gated clocks of five units, as the plan expected. The memory
+clock advance stayed at 78.5 ps least at FF (``u_band_limit/u_mask_2``), and the
+whole run of the ECO stage took 41 minutes. ``make signoff`` on the result:
+SIGNOFF PASS (28 checks), setup +38.2 ps at SS, hold +9.62 ps at FF and
++22.7 ps at SS in both modes, power 121.8 mW, IR drop 1.72%, skew 59.5 ps.
+
+The round reached 10.0 ps on estimates of its new nets and lost 0.4 ps once they
+were routed and extracted. ``FLOW_ECO_HOLD_MARGIN`` is now 11 ps.
