@@ -72,9 +72,10 @@ FLOW_ECO_MEMORY_FLOOR = 60
 # extraction. The last session times the result with the same SDC. The
 # round's buffers are routed in the whole block with the rest of the ECO.
 FLOW_ECO_HOLD = 1
-# A round that reached 10.0 ps on the new nets' estimates read 9.6 ps once
-# they were routed and extracted (run hold-incremental), so it aims 1 ps higher.
-FLOW_ECO_HOLD_MARGIN = 11
+# A round aimed at 11 ps (195 buffers) failed the rule check on four new
+# markers on one changed net, so the round keeps the flow's 10 ps (run
+# hold-incremental).
+FLOW_ECO_HOLD_MARGIN =
 FLOW_ECO_HOLD_SETUP_MARGIN = 10
 FLOW_ECO_HOLD_SDC = constraints/dpac_flow.sdc
 

@@ -59,4 +59,30 @@ SIGNOFF PASS (28 checks), setup +38.2 ps at SS, hold +9.62 ps at FF and
 +22.7 ps at SS in both modes, power 121.8 mW, IR drop 1.72%, skew 59.5 ps.
 
 The round reached 10.0 ps on estimates of its new nets and lost 0.4 ps once they
-were routed and extracted. ``FLOW_ECO_HOLD_MARGIN`` is now 11 ps.
+were routed and extracted.
+
+Full outline, hold round at 11 ps
+---------------------------------
+
+To cover that loss we ran the stage again from the same routed block with
+``FLOW_ECO_HOLD_MARGIN = 11``. The round then found 194 endpoints under 11 ps
+and added 195 buffers, and the whole-block route placed and routed them clean
+in the router's view (0 markers, 15 minutes of detailed routing). The rule check
+on the written database failed::
+
+    [INFO FLW-1005] 435 nets with other wires than in the routed block (0 more with only another encoding) and 195 new, removed, moved or resized cells.
+    [INFO FLW-1015] Rule check over 59 boxes, 37.9% of the core.
+    [INFO FLW-1002] Router rule markers in the boxes: 230 before the ECO, 234 after it, 4 new, 4 of them on changed nets or cells.
+    [INFO FLW-1019] The router left 0 markers in the whole block, 0 of them on changed nets or cells.
+    [ERROR FLW-1007] The ECO's wires fail the rule check.
+
+The four new markers are a metal spacing and three end-of-line keep-outs of
+one M3 shape of ``u_fft_col_fwd/g_forward.u_twiddle_coarse/_0067_``, each
+between shapes of that net alone (0.018 by 0.008 um). The routed block read
+back has 230 markers of the same kinds in the same boxes, which its router had
+cleared in its own session, so the marker is of a kind the check finds on
+every read-back database. The stage counts it against the ECO because the net
+changed, and we left the check as it is. The round keeps the flow's 10 ps, and
+the full outline's final database and its sign-off are those of the 10 ps
+round above. The committed setting is that round's again, but the database was
+not made a second time after the change back.
