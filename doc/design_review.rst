@@ -146,8 +146,10 @@ that name a layout test are open until the ECO levels are built.
        clock's tree.
      - Bench run ``checkerboard`` starts from reset with every unit idle and sends
        the tile 62 cycles after the tag-5 header (``make eco1-bench``, passes on the
-       patched RTL, fails on the frozen RTL). Open: the same run on each ECO netlist
-       and equivalence of each ECO netlist.
+       patched RTL, fails on the frozen RTL). ``eco/eco1/layout.tcl`` joins each
+       new register to the nearest leaf below its own unit's gate and stops if the
+       leaf traces to another gate. Open: the same run on each ECO netlist and
+       equivalence of each ECO netlist.
    * - E2
      - Copying the whole fan-in cone of a changed register such as ``pad[20]``
        brings a new add, subtract and select, and sweeps the old cone with its
@@ -157,7 +159,12 @@ that name a layout test are open until the ECO levels are built.
        cells die. The RTL registers the site with ``invert`` a stage ahead, so the
        stage-20 adder keeps its cells and only its select net changes. Swept and
        new cells are listed by name with reasons.
-     - Open: ``[frozen]`` check of both ECO levels and the ECO script's cell report.
+     - ``eco/eco1/netlist_patch.py`` matches the patched synthesis to the frozen
+       one by function and rewires the odd-site gates to the new site register:
+       12 registers and 37 cells added, 29 pins moved, 4 cells swept, and
+       ``check_patch.py`` proves the patched frozen netlist against the new one.
+       Open: ``[frozen]`` check of both ECO levels and the ECO script's cell
+       report on the routed databases.
    * - E3
      - Stitching each new register after its nearest register picks different
        chains in the two outlines, so the short outline's shift simulation against
@@ -165,8 +172,10 @@ that name a layout test are open until the ECO levels are built.
      - medium
      - Insertion points are fixed once by name, after a named register of the
        register's own unit, and used in both outlines.
-     - Open: scan shift simulation of ``dpac-short-eco1`` on the chain list of
-       ``dpac-eco1``, and a check that both lists are identical.
+     - Insertion points in ``eco/eco1/scan_points.json``; ``make
+       eco1-chains-check`` compares both outlines' lists and its ``-test`` fails on
+       a swapped pair. Open: scan shift simulation of ``dpac-short-eco1`` on the
+       chain list of ``dpac-eco1``, and the comparison on both ECO databases.
    * - E4
      - A hold round on the routed extraction adds buffers over the whole core that
        are not the ECO's, and the incremental route on the whole block runs like a
@@ -175,8 +184,11 @@ that name a layout test are open until the ECO levels are built.
      - Hold is repaired only at the ECO's own endpoints. The route runs alone,
        budgeted as a full route. Hold at FF and a memory clock advance of at least
        60 ps after the ECO's route are among ECO 1's targets.
-     - Open: sign-off hold at FF in both modes and the clock report on both ECO
-       levels.
+     - The whole-block route of the ECO stage ran alone on the full outline's
+       hold round (run ``hold-incremental``: 27 buffers, 19.5 minutes of
+       detailed routing, 24.6 GB, ``clk`` and five gated clocks moved, no new
+       marker, memory advance 78.5 ps after it). Open: sign-off hold at FF in
+       both modes and the clock report on both ECO levels.
    * - E5
      - The protocol-error case sends tag 5 as an unknown tag with bit 0 set, so on
        the ECO RTL every later tile of the run is inverted and the frozen vectors

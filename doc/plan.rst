@@ -337,17 +337,20 @@ The sign-off SDCs hold ``scan_en`` by case analysis and need no such exception.
 Hold margin. Timing repair fixes hold to 10 ps beyond the 8 ps uncertainty at
 both corners, after the tree and again at global route. The margin is meant to
 stand at sign-off, where the integrator's flat timing of the block starts, but
-both repairs work on estimates. Global route's estimate gives the wires up to
-2.6 times their extracted capacitance, so the clock arrives some 30 ps later at
-FF than after routing, and the skew between branches that share only the root
-net changes by up to 9 ps. Endpoints that global route left between 11 and 20 ps
-lose up to 14 ps by sign-off (run ``hold-margin``). A margin of about 22 ps at
-global route would bring the 10 ps to sign-off at the price of some thousands of
-hold buffers. The cure is a last repair on the routed block's extraction, which
-equals sign-off's. The ECO stage has it as an option, with each changed net
-routed in a window around its guides, but it stays off: the window route moves
-clock trunks that pass through the windows across nets that its cut-down copy
-left out, and the stage's window check fails on the result (run ``hold-eco``).
+both repairs work on estimates. With the platform's layer values, global route's
+estimate gave signal wires 1.31 and clock wires 1.60 times their extracted
+capacitance (median), partly because global route lays a third more wire on M2
+than the router does. Endpoints that global route left between 11 and 20 ps lost
+up to 14 ps by sign-off (runs ``hold-margin`` and ``estimate-fit``). The fast
+corner's estimates therefore use wire capacitance fitted to the extraction
+(``route_rc.tcl`` and ``clock_rc.tcl``), which brings the 22 worst FF endpoints
+within 1.7 ps of the extraction on average at global route, against 5.4 ps
+before. The slow corner keeps the platform's values, whose overestimate guards
+slew and setup. A last round in the ECO stage then repairs hold to 10 ps on the
+routed block's extraction, which equals sign-off's, and routes its buffers in
+the whole block. In the full outline this leaves +9.6 ps at sign-off, because the
+round's new nets lose 0.4 ps between their estimate and their extraction (run
+``hold-incremental``). A round aimed at 11 ps failed the stage's rule check.
 
 Memory clocking. The macros have only a typical timing view with 50 ps of hold on
 their inputs at every corner. We clock them ahead of the register tree, with an
