@@ -3,33 +3,33 @@ dpac,bench_latency_cycles,2278
 dpac,bench_max_latency_cycles,2278
 dpac,bench_min_latency_cycles,2278
 dpac,bench_tile_interval_cycles,1024
-dpac,cell_area_um2,9433.73
+dpac,cell_area_um2,9436.13
 dpac,core_area_um2,25112.1
 dpac,die_area_um2,26537.9
 dpac,excepted_endpoints,0
 dpac,exceptions,2
-dpac,hold_slack_ns,0.000269
+dpac,hold_slack_ns,0.009621
 dpac,latency_spread_cycles,0
 dpac,period_ns,0.909
-dpac,power_mw,121.762
-dpac,setup_slack_ns,0.035835
+dpac,power_mw,121.776
+dpac,setup_slack_ns,0.038237
 dpac,synth_cells,69129
 dpac,timed_endpoints,34406
-dpac,wire_length_um,257529
+dpac,wire_length_um,257583
 dpac-short,bench_latency_cycles,2278
 dpac-short,bench_max_latency_cycles,2278
 dpac-short,bench_min_latency_cycles,2278
 dpac-short,bench_tile_interval_cycles,1024
-dpac-short,cell_area_um2,9451.44
+dpac-short,cell_area_um2,9454.14
 dpac-short,core_area_um2,22730.8
 dpac-short,die_area_um2,24105.3
 dpac-short,excepted_endpoints,0
 dpac-short,exceptions,2
-dpac-short,hold_slack_ns,0.005408
+dpac-short,hold_slack_ns,0.009977
 dpac-short,latency_spread_cycles,0
 dpac-short,period_ns,0.909
-dpac-short,power_mw,122.095
-dpac-short,setup_slack_ns,0.030651
+dpac-short,power_mw,122.103
+dpac-short,setup_slack_ns,0.02977
 dpac-short,synth_cells,69129
 dpac-short,timed_endpoints,34406
-dpac-short,wire_length_um,267146
+dpac-short,wire_length_um,267196
