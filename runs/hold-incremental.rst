@@ -86,3 +86,35 @@ changed, and we left the check as it is. The round keeps the flow's 10 ps, and
 the full outline's final database and its sign-off are those of the 10 ps
 round above. The committed setting is that round's again, but the database was
 not made a second time after the change back.
+
+Short outline, hold round at 10 ps
+----------------------------------
+
+The short outline was built the same way, from the full outline's globally
+placed database. The tree step added 2,467 hold buffers and global route 181.
+On the routed extraction hold at FF came out at +8.3 ps with the flow SDC (+5.3
+ps in release 1.1). The first transpose's clock came out 58.0 ps ahead of the
+registers at FF, and the stage gave its drivers the SLVT flavour (61.1 ps), as in
+run ``hold-eco``::
+
+    [INFO FLW-1013] Memory clock u_transpose_1: advance 58.0 ps at FF on the extraction, under the floor of 60 ps; with SLVT drivers 61.1 ps.
+    [INFO RSZ-0032] Inserted 40 hold buffers.
+    [INFO FLW-0994] After hold repair at fast, new nets estimated: setup WNS 386.4 ps, hold WNS 10.0 ps.
+    [INFO DRT-0267] cpu time = 01:37:22, elapsed time = 00:13:57, memory = 21520.23 (MB), peak = 23362.21 (MB)
+    [INFO FLW-1005] 117 nets with other wires than in the routed block (4 more with only another encoding) and 44 new, removed, moved or resized cells.
+    [INFO FLW-1015] Rule check over 38 boxes, 23.3% of the core.
+    [INFO FLW-1002] Router rule markers in the boxes: 88 before the ECO, 88 after it, 0 new, 0 of them on changed nets or cells.
+    [INFO FLW-0977] fast: 0 pins over the slew limit (worst 262.45 ps ...), 0 over the capacitance limit; setup WNS 386.8 ps, hold WNS 9.9 ps.
+
+The ECO stage took 26 minutes.
+
+What failed or went unchecked
+-----------------------------
+
+* The plan's 10 ps margin: +9.62 ps (full) at sign-off, and +9.9 ps (short) on
+  the ECO stage's extraction. The 11 ps round failed the rule check.
+* The full outline's sign-off ran on the 10 ps round's database before the 11 ps
+  trial; that database was not made again after the setting went back.
+* Hand-off views, the hand-off comparison and the release bars were not run on
+  these databases, so the integration notes still give release 1.1's views.
+* The slow corner's estimate and wire resistance were not fitted.
