@@ -90,14 +90,17 @@ was worked into the specification in the same way.
        zero, worst +48.6 ps full and +28.3 ps short; the full outline's least
        advance is 78.0 ps at FF). Run ``hold-eco``: the ECO stage gives the short
        outline's first transpose SLVT drivers, and its least advance goes from
-       58.3 to 61.3 ps at FF; the clock report passes on both outlines.
+       58.3 to 61.3 ps at FF; the clock report passes on both outlines Run
+       ``hold-incremental``: 78.5 ps (full) and 61.4 ps (short) after the
+       whole-block hold round.
    * - R9
      - An outline sized before the word width is chosen starts away from 50%
        utilization.
      - medium
      - Both outlines are sized at RTL freeze from the frozen scan netlist.
      - Floorplan check of utilization against 50%, and of the short outline
-       against 55% (in CI; run ``release-1.0``: 49.98% and 55.21%).
+       against 55% (in CI; runs ``release-1.0`` and ``hold-incremental``:
+       49.98% and 55.21%).
    * - R10
      - With ``scan_en`` held at 1 no edge passes the clock gates, so shift-mode hold
        is never repaired in the flow.
@@ -106,7 +109,7 @@ was worked into the specification in the same way.
        for sign-off.
      - Sign-off hold in mode ``shift`` at the fast corner (run ``release-1.1``,
        both outlines, +0.27 and +5.3 ps; +5.4 ps in the short outline of run
-       ``hold-eco``).
+       ``hold-eco``; +9.62 and +9.98 ps in run ``hold-incremental``).
    * - S1
      - Packets had no start marker. A reset while the engine sends a mask packet, or
        a packet that starts in a tile's last cycle, makes a payload word the next

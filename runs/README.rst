@@ -173,12 +173,13 @@ before the clock tree it is timed with ideal clocks.
      - 
    * - ``hold-incremental``
      - both outlines from a clean build folder with fitted fast-corner estimates,
-       hold round routed in the whole block; ``make signoff`` (full, PASS)
-     - +38.2; +29.8 (short, flow)
+       hold round routed in the whole block; ``make signoff`` and
+       ``make signoff-short`` (PASS)
+     - +38.2; +29.8 (short)
      - 0
-     - +9.62; +9.9 (short, flow) (FF)
+     - +9.62; +9.98 (short, FF)
      - 
-     - 0 router, 0 deck (full)
+     - 0 router, 0 deck
      - 9,436
    * - ``bench-w14``
      - RTL bench and mutants, W = 14

@@ -106,13 +106,17 @@ run ``hold-eco``::
     [INFO FLW-1002] Router rule markers in the boxes: 88 before the ECO, 88 after it, 0 new, 0 of them on changed nets or cells.
     [INFO FLW-0977] fast: 0 pins over the slew limit (worst 262.45 ps ...), 0 over the capacitance limit; setup WNS 386.8 ps, hold WNS 9.9 ps.
 
-The ECO stage took 26 minutes.
+The ECO stage took 26 minutes. ``make signoff-short`` on the result: SIGNOFF
+PASS (29 checks, frozen table included), setup +29.8 ps at SS, hold +9.98 ps at
+FF and +24.9 ps at SS in both modes, power 122.1 mW, IR drop 1.80%, skew 51.2 ps,
+least memory advance 61.4 ps at FF (``u_transpose_1/u_bank_1``), scan shift
+along the full outline's chain list and the reset simulation pass.
 
 What failed or went unchecked
 -----------------------------
 
-* The plan's 10 ps margin: +9.62 ps (full) at sign-off, and +9.9 ps (short) on
-  the ECO stage's extraction. The 11 ps round failed the rule check.
+* The plan's 10 ps margin: +9.62 ps (full) and +9.98 ps (short) at sign-off.
+  The 11 ps round failed the rule check.
 * The full outline's sign-off ran on the 10 ps round's database before the 11 ps
   trial; that database was not made again after the setting went back.
 * Hand-off views, the hand-off comparison and the release bars were not run on
