@@ -37,11 +37,20 @@ bench:
 early: flow-global-place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off: the flow to GDS, the project's own checks, then every check
-# of the sign-off command. Both parts run before the verdict, and the command
-# writes its figures to runs/signoff.csv.
+# Whole sign-off of every level: each outline's flow to GDS and ECO 1 on both,
+# the project's own checks, then every check of the sign-off command. Every
+# part runs before the verdict, and the command writes its figures to
+# runs/signoff.csv. The levels go one after the other, since each routes the
+# whole block.
+SIGNOFF_LEVELS = signoff-full signoff-short signoff-eco1
+.PHONY: signoff-full
+signoff:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory $$level || status=1; done; \
+	exit $$status
+
 OWN_CHECKS = floorplan-check scan-shift reset-x flow-clock-report
-signoff: flow-final
+signoff-full: flow-final
 	status=0; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) FLOW_CLOCK_STAGE=6_final \
 	  FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb GATE_ODB=$(FLOW_RESULTS)/6_final.odb \
@@ -67,12 +76,16 @@ ci-layout:
 	$(MAKE) --no-print-directory -j1 flow-global-place
 	$(MAKE) --no-print-directory -j4 -O $(CI_LAYOUT)
 
-# Release bars on both outlines, once make signoff and make signoff-short have
-# run. The command compares a release's figures with the recorded ones, so it
-# takes a run of its own.
-.PHONY: release-full release-short
-release: release-full release-short
+# Release bars of every level, once make signoff has run. The command
+# compares a release's figures with the recorded ones, so it takes a run of
+# its own.
+.PHONY: release-full release-short release-eco1 release-short-eco1
+release: release-full release-short release-eco1 release-short-eco1
 release-full:
 	$(SIGNOFF) -j 8 --release --out $(SIGNOFF_OUT)/release-dpac
 release-short:
 	signoff run signoff/dpac_short.toml -j 8 --release --out $(SIGNOFF_OUT)/release-dpac-short
+release-eco1:
+	signoff run signoff/dpac_eco1.toml -j 8 --release --out $(SIGNOFF_OUT)/release-dpac-eco1
+release-short-eco1:
+	signoff run signoff/dpac_short_eco1.toml -j 8 --release --out $(SIGNOFF_OUT)/release-dpac-short-eco1

@@ -18,6 +18,40 @@ ECO1_FLOW_WORK = build/eco1-flow
 eco1-synth: eco1-copy
 	$(MAKE) --no-print-directory flow-synth FLOW_DESIGN_JSON=$(ECO1_SRC)/flow_design.json FLOW_WORK=$(ECO1_FLOW_WORK)
 
+# Functional patch of the frozen netlist into the patched one: registers and
+# cells to add, loads to move and dead cells to sweep
+ECO1_PATCH_WORK = build/eco1-patch
+ECO1_PATCH = $(ECO1_PATCH_WORK)/patch.json
+ECO1_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_NETLISTS = --old $(FLOW_RESULTS)/1_2_yosys.v --new $(ECO1_FLOW_WORK)/results/asap7/dpac/base/1_2_yosys.v \
+  --lib-dir $(ECO1_LIB_DIR)
+.PHONY: eco1-patch eco1-patch-check eco1-patch-check-test
+eco1-patch: eco1-synth flow-synth
+	mkdir -p $(ECO1_PATCH_WORK)
+	$(FLOW_STAGE) patch $(ECO1_PATCH_WORK)/stamps \
+	  --inputs $(FLOW_RESULTS)/1_2_yosys.v $(ECO1_FLOW_WORK)/results/asap7/dpac/base/1_2_yosys.v \
+	    eco/eco1/netlist_patch.py \
+	  --outputs $(ECO1_PATCH) \
+	  -- "python3 eco/eco1/netlist_patch.py $(ECO1_NETLISTS) --out $(ECO1_PATCH) \
+	    --report $(ECO1_PATCH_WORK)/patch.txt > $(ECO1_PATCH_WORK)/patch.log 2>&1"
+
+# The patched frozen netlist proved against the new one by ABC's cec, input
+# by input, with the patch's names looked up in the placed databases
+ECO1_PATCH_CHECK = python3 eco/eco1/check_patch.py --patch $(ECO1_PATCH) $(ECO1_NETLISTS)
+eco1-patch-check: eco1-patch
+	$(ECO1_PATCH_CHECK) --prove all --odb $(FLOW_RESULTS)/3_place.odb --work $(ECO1_PATCH_WORK)/check \
+	  > $(ECO1_PATCH_WORK)/check.log
+	tail -3 $(ECO1_PATCH_WORK)/check.log
+
+# The check must fail on each kind of broken patch
+eco1-patch-check-test: eco1-patch
+	for kind in drop-move swap-select wrong-clock drop-cell keep-swept swap-pins; do \
+	  ! $(ECO1_PATCH_CHECK) --prove touched --mutate $$kind --work $(ECO1_PATCH_WORK)/check-$$kind \
+	    > $(ECO1_PATCH_WORK)/check-$$kind.log || { echo "the check passed a patch broken by $$kind"; exit 1; }; \
+	  grep -m1 "^FAIL" $(ECO1_PATCH_WORK)/check-$$kind.log; \
+	done
+	echo "the patch check failed on every broken patch as it must"
+
 # Layout of ECO 1 on the routed final database of each outline. An
 # outline's work folder takes the ECO stage's file names, so that the
 # stage's placement, route and rule check run unchanged: 5_route.odb is a
@@ -25,7 +59,6 @@ eco1-synth: eco1-copy
 # route is the ECO stage's whole-block route (about 24 GB and 70 minutes),
 # so a layout run must run alone. The final report and GDS are then made
 # from 6_1_fill.odb as in the base's final stage.
-ECO1_PATCH = build/eco1-patch/patch.json
 ECO1_SCAN_POINTS = eco/eco1/scan_points.json
 ECO1_CHAINS = $(FLOW_RESULTS)/scan_chains.json
 ECO1_WORK = build/eco1-layout
@@ -63,7 +96,7 @@ eco1_final_steps = cp $(1)/results/asap7/dpac/base/5_eco.odb $(1)/results/asap7/
 	$(call eco1_orfs,$(1)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 .PHONY: eco1-layout eco1-short-layout eco1-layout-edit
-eco1-layout: flow-final
+eco1-layout: flow-final eco1-patch
 	$(FLOW_STAGE) layout $(ECO1_WORK)/stamps \
 	  --inputs $(addprefix $(FLOW_RESULTS)/6_final.,odb sdc spef) $(ECO1_LAYOUT_INPUTS) \
 	  --outputs $(ECO1_RESULTS)/5_eco.odb $(ECO1_RESULTS)/scan_chains.json \
@@ -73,7 +106,7 @@ eco1-layout: flow-final
 	  --outputs $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds \
 	  -- "$(call eco1_final_steps,$(ECO1_WORK))"
 
-eco1-short-layout: eco-short-final
+eco1-short-layout: eco-short-final eco1-patch
 	$(FLOW_STAGE) layout $(ECO1_SHORT_WORK)/stamps \
 	  --inputs $(addprefix $(ECO_SHORT_RESULTS)/6_final.,odb sdc spef) $(ECO1_LAYOUT_INPUTS) \
 	  --outputs $(ECO1_SHORT_RESULTS)/5_eco.odb $(ECO1_SHORT_RESULTS)/scan_chains.json \
@@ -132,3 +165,86 @@ eco1-clock-report: eco1-layout
 
 eco1-short-clock-report: eco1-short-layout
 	$(MAKE) --no-print-directory -o flow-cts flow-clock-report FLOW_WORK=$(ECO1_SHORT_WORK) FLOW_CLOCK_STAGE=6_final
+
+# ECO 1's cell and pin targets on each outline's final ECO database against
+# its base: every new register in a chain, the removed cells exactly the
+# patch's swept list, no start cell moved or resized, and every port's shapes
+# unchanged. The report lists the cells that the frozen tables name.
+ECO1_TARGETS = openroad -no_init -no_splash -threads 2 -exit eco/eco1/targets.tcl
+.PHONY: eco1-targets eco1-short-targets eco1-targets-test
+eco1-targets: eco1-layout
+	ECO1_PATCH=$(ECO1_PATCH) ECO1_CHAINS=$(ECO1_RESULTS)/scan_chains.json ECO1_BASE_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  ECO1_ODB=$(ECO1_RESULTS)/6_final.odb ECO1_REPORT=$(ECO1_WORK)/targets.rpt $(ECO1_TARGETS)
+
+eco1-short-targets: eco1-short-layout
+	ECO1_PATCH=$(ECO1_PATCH) ECO1_CHAINS=$(ECO1_SHORT_RESULTS)/scan_chains.json \
+	  ECO1_BASE_ODB=$(ECO_SHORT_RESULTS)/6_final.odb ECO1_ODB=$(ECO1_SHORT_RESULTS)/6_final.odb \
+	  ECO1_REPORT=$(ECO1_SHORT_WORK)/targets.rpt $(ECO1_TARGETS)
+
+# The base itself in place of its ECO database must fail
+eco1-targets-test: eco1-layout
+	mkdir -p $(ECO1_WORK)/tests
+	! ECO1_PATCH=$(ECO1_PATCH) ECO1_CHAINS=$(ECO1_RESULTS)/scan_chains.json ECO1_BASE_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  ECO1_ODB=$(FLOW_RESULTS)/6_final.odb ECO1_REPORT=$(ECO1_WORK)/tests/targets_base.rpt $(ECO1_TARGETS) \
+	  > $(ECO1_WORK)/tests/targets_base.log
+	grep "^FAIL removed cells" $(ECO1_WORK)/tests/targets_base.log
+	grep -c "^FAIL new register" $(ECO1_WORK)/tests/targets_base.log
+	echo "the target check failed on the base database as it must"
+
+# Four-state reset simulation of each ECO database
+.PHONY: eco1-reset-x eco1-short-reset-x
+eco1-reset-x: eco1-layout
+	$(MAKE) --no-print-directory reset-x GATE_RESULTS=$(ECO1_RESULTS) GATE_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  GATE_WORK=build/gate-eco1
+
+eco1-short-reset-x: eco1-short-layout
+	$(MAKE) --no-print-directory reset-x GATE_RESULTS=$(ECO1_SHORT_RESULTS) GATE_ODB=$(ECO1_SHORT_RESULTS)/6_final.odb \
+	  GATE_WORK=build/gate-eco1-short
+
+# Sign-off of the ECO levels: ECO 1's own checks on each outline, then every
+# check of the command. The layouts come first, one at a time, since each
+# routes the whole block.
+ECO1_OWN_CHECKS = eco1-targets eco1-short-targets eco1-chains-check eco1-scan-shift eco1-short-scan-shift \
+  eco1-reset-x eco1-short-reset-x eco1-clock-report eco1-short-clock-report
+.PHONY: signoff-eco1 eco1-own-checks
+eco1-own-checks: eco1-layout eco1-short-layout
+	$(MAKE) --no-print-directory -k -o eco1-layout -o eco1-short-layout $(ECO1_OWN_CHECKS)
+
+signoff-eco1: eco1-layout eco1-short-layout
+	status=0; \
+	$(MAKE) --no-print-directory -o eco1-layout -o eco1-short-layout eco1-own-checks || status=1; \
+	signoff run signoff/dpac_eco1.toml -j 8 --record --out $(SIGNOFF_OUT)/dpac-eco1 || status=1; \
+	signoff run signoff/dpac_short_eco1.toml -j 8 --record --out $(SIGNOFF_OUT)/dpac-short-eco1 || status=1; \
+	exit $$status
+
+# Hand-off views of both ECO outlines, with the full outline's ECO chain list,
+# which both keep, read back and compared as for the bases
+.PHONY: eco1-handoff eco1-short-handoff eco1-handoff-check eco1-handoff-compare
+eco1-handoff: eco1-layout
+	$(MAKE) --no-print-directory -o flow-final flow-handoff FLOW_WORK=$(ECO1_WORK) \
+	  FLOW_HANDOFF=build/handoff-eco1 HANDOFF_CHAINS=$(ECO1_RESULTS)/scan_chains.json \
+	  HANDOFF_SPEF=$(ECO1_RESULTS)/6_final.spef
+
+eco1-short-handoff: eco1-short-layout eco1-layout
+	$(MAKE) --no-print-directory -o flow-final flow-handoff FLOW_WORK=$(ECO1_SHORT_WORK) \
+	  FLOW_HANDOFF=build/handoff-short-eco1 HANDOFF_CHAINS=$(ECO1_RESULTS)/scan_chains.json \
+	  HANDOFF_SPEF=$(ECO1_SHORT_RESULTS)/6_final.spef
+
+eco1-handoff-check:
+	$(HANDOFF_CHECK) check build/handoff-eco1 build/handoff-short-eco1
+
+eco1-handoff-compare:
+	set -o pipefail; $(HANDOFF_CHECK) compare --label eco1 build/handoff-eco1 | tee build/handoff-eco1/compare.txt
+	set -o pipefail; $(HANDOFF_CHECK) compare --label short-eco1 build/handoff-short-eco1 \
+	  | tee build/handoff-short-eco1/compare.txt
+
+# Setup of the stage-20 sum at SS on each ECO database: every path, and the
+# paths from the new site register
+.PHONY: eco1-select-timing eco1-short-select-timing
+eco1_select_timing = ECO1_SDC=$(CURDIR)/constraints/dpac_func.sdc $(call eco1_orfs,$(1)) CORNERS=slow NUM_CORES=2 \
+	run RUN_SCRIPT=$(CURDIR)/eco/eco1/select_timing.tcl RUN_LOG_NAME_STEM=select_timing
+eco1-select-timing: eco1-layout
+	$(call eco1_select_timing,$(ECO1_WORK)) | grep "^ECO1 select"
+
+eco1-short-select-timing: eco1-short-layout
+	$(call eco1_select_timing,$(ECO1_SHORT_WORK)) | grep "^ECO1 select"
