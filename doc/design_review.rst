@@ -126,8 +126,7 @@ ECO 1, checkerboard select
 
 The plan's section on ECO 1 was reviewed once by a review that read the
 requirements, the whole plan and the released design. Each finding was checked
-against the released RTL, bench and run records before the plan changed. Rows
-that name a layout test are open until the ECO levels are built.
+against the released RTL, bench and run records before the plan changed.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +150,10 @@ that name a layout test are open until the ECO levels are built.
        the tile 62 cycles after the tag-5 header (``make eco1-bench``, passes on the
        patched RTL, fails on the frozen RTL). ``eco/eco1/layout.tcl`` joins each
        new register to the nearest leaf below its own unit's gate and stops if the
-       leaf traces to another gate. Open: the same run on each ECO netlist and
-       equivalence of each ECO netlist.
+       leaf traces to another gate. Run ``eco1-layout``: ``dpac-short-eco1``
+       passes both checkerboard runs on its synthesized and final netlists and
+       proves all 7,952 registers equivalent. Open: the same on ``dpac-eco1``,
+       whose route failed its check (see the run).
    * - E2
      - Copying the whole fan-in cone of a changed register such as ``pad[20]``
        brings a new add, subtract and select, and sweeps the old cone with its
@@ -166,8 +167,10 @@ that name a layout test are open until the ECO levels are built.
        one by function and rewires the odd-site gates to the new site register:
        12 registers and 37 cells added, 29 pins moved, 4 cells swept, and
        ``check_patch.py`` proves the patched frozen netlist against the new one.
-       Open: ``[frozen]`` check of both ECO levels and the ECO script's cell
-       report on the routed databases.
+       Run ``eco1-layout``: the ``[frozen]`` check of ``dpac-short-eco1``
+       (ports, netlist, pins and placement kept, 103 cells named) passes, and
+       ``make eco1-short-targets`` finds exactly the four swept cells removed
+       and no start cell moved. Open: the same on ``dpac-eco1``.
    * - E3
      - Stitching each new register after its nearest register picks different
        chains in the two outlines, so the short outline's shift simulation against
@@ -177,8 +180,9 @@ that name a layout test are open until the ECO levels are built.
        register's own unit, and used in both outlines.
      - Insertion points in ``eco/eco1/scan_points.json``; ``make
        eco1-chains-check`` compares both outlines' lists and its ``-test`` fails on
-       a swapped pair. Open: scan shift simulation of ``dpac-short-eco1`` on the
-       chain list of ``dpac-eco1``, and the comparison on both ECO databases.
+       a swapped pair. Run ``eco1-layout``: both outlines' lists are the same,
+       and the short ECO database shifts all 16 chains along the full outline's
+       list. Open: the shift on the full outline's routed ECO database.
    * - E4
      - A hold round on the routed extraction adds buffers over the whole core that
        are not the ECO's, and the incremental route on the whole block runs like a
@@ -190,8 +194,10 @@ that name a layout test are open until the ECO levels are built.
      - The whole-block route of the ECO stage ran alone on the full outline's
        hold round (run ``hold-incremental``: 27 buffers, 19.5 minutes of
        detailed routing, 24.6 GB, ``clk`` and five gated clocks moved, no new
-       marker, memory advance 78.5 ps after it). Open: sign-off hold at FF in
-       both modes and the clock report on both ECO levels.
+       marker, memory advance 78.5 ps after it). Run ``eco1-layout``: 15 hold
+       buffers at the ECO's 36 endpoints in the short outline, whose route ran
+       alone (19.3 minutes, 24.2 GB), sign-off hold +9.66 ps at FF in both
+       modes and a memory advance of 61.3 ps. Open: ``dpac-eco1``.
    * - E5
      - The protocol-error case sends tag 5 as an unknown tag with bit 0 set, so on
        the ECO RTL every later tile of the run is inverted and the frozen vectors
@@ -201,5 +207,5 @@ that name a layout test are open until the ECO levels are built.
        regenerates the vectors. The interface's error table names tag 5 as known in
        ECO 1.
      - Bench run ``protocol_errors`` on the patched RTL (``make eco1-bench``,
-       passes; the frozen vectors fail on the patched RTL). Open: the same run on
-       each ECO netlist.
+       passes; the frozen vectors fail on the patched RTL), and on the netlists of
+       ``dpac-short-eco1`` (run ``eco1-layout``). Open: ``dpac-eco1``.

@@ -31,8 +31,9 @@ it. With ``invert`` set, the tile's checkerboard sites are swapped (see *Interfa
 of the DPAC encoder*). The bit resets to 0, so as long as the propagation engine
 sends no tag-5 packet, an ECO 1 block gives exactly the phases of releases 1.0 and
 1.1. Note that releases 1.0 and 1.1 discard tag 5 as an unknown tag, so the same
-stream gives uninverted tiles there. The views of the ECO 1 levels are not made
-yet, so no figure on this page is theirs.
+stream gives uninverted tiles there. ``dpac-short-eco1`` is signed off (run
+``eco1-layout``), with the same ports, pins and clock budget as its base, but the
+views of the ECO 1 levels are not made yet, so no figure on this page is theirs.
 
 Hand-off views
 --------------

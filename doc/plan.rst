@@ -540,3 +540,49 @@ in the copy. ``make eco1-bench`` runs the lock, design and bench checks of
 ``make eco1-synth`` synthesizes the copy with the frozen flow's synthesis settings
 into ``build/eco1-flow``, and its netlist is the one that the ECO levels are
 proved against.
+
+No tool computes a functional patch, so ``make eco1-patch`` derives one from the
+two synthesized netlists (``eco/eco1/netlist_patch.py``). Register names match
+between them, and gate and net names don't, so the script matches the cones of
+the new and changed registers by function and reuses every existing net that
+carries the same value. The result is 12 registers and 37 gates to add, 29 pins
+of the old odd-site select to move onto the new logic, and four cells of that
+select to sweep. ``make eco1-patch-check`` applies the patch to the frozen
+netlist and proves every register and output input against the new netlist with
+ABC's ``cec``.
+
+``eco/eco1/layout.tcl`` then edits each outline's final database in this order:
+
+#. The patch's nets, registers and gates are created, the loads are moved, and
+   the swept cells are removed once nothing else reads them. A new register
+   becomes the scan flop of the same drive (SDFH), whose QN has the polarity of
+   the synthesized DFFHQN.
+#. New cells start at the centre of their nets' other pins and are legalized
+   with every start cell locked.
+#. Each new register joins the nearest leaf of its own unit's gated clock tree,
+   found by walking the tree from the unit's gate through buffers only, and the
+   nearest leaf of the scan-enable tree.
+#. Each new register is inserted into its chain directly after the register
+   that ``eco/eco1/scan_points.json`` names for it, a register of its own unit.
+   Both outlines use the same file, so their chain lists stay the same.
+#. Hold is repaired only at the ECO's endpoints (the new registers' D and SI
+   and the SI of each register after an insertion point), with one BUFx2 at a
+   time while the FF slack on the base's extraction is under 10 ps and the SS
+   setup slack stays above 10 ps.
+#. Every changed net is routed by the router's incremental mode in the whole
+   block, and the ECO stage's rule check compares boxes around every changed
+   shape with the base.
+
+The library's scan flop has only QN, so the new site register drives 20 of the
+stage-20 adder's select pins directly and the other 9 through one inverter.
+That inverter stands on the adder's worst path, which starts at the select in
+the frozen design too (through a buffer and three gates of the old select), and
+the stage keeps its slack: +198.2 ps at SS against +197.3 ps in the short
+outline (run ``eco1-layout``).
+
+ECO 1's own targets are measured in each outline by ``make eco1-targets`` and
+``eco1-short-targets`` (``eco/eco1/targets.tcl``, the ECO database against its
+base): every new register and gate present and each register in a chain, the
+removed cells exactly the patch's swept list, no start cell moved or resized,
+and every port's shapes unchanged. The report lists every added, removed and
+rewired cell, and each level's ``[frozen]`` table names the same cells.

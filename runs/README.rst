@@ -229,6 +229,15 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 
      - 
+   * - ``eco1-layout``
+     - ECO 1 routed and signed off on the short outline; the full outline's
+       first ECO route failed its rule check
+     - +27.5 (short)
+     - 0
+     - +9.66 (short, FF)
+     - 
+     - 0 (short); 192 router markers (full)
+     - 9,462.1 (short)
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and
