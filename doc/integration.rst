@@ -32,8 +32,9 @@ of the DPAC encoder*). The bit resets to 0, so as long as the propagation engine
 sends no tag-5 packet, an ECO 1 block gives exactly the phases of releases 1.0 and
 1.1. Note that releases 1.0 and 1.1 discard tag 5 as an unknown tag, so the same
 stream gives uninverted tiles there. ``dpac-short-eco1`` is signed off (run
-``eco1-layout``), with the same ports, pins and clock budget as its base, but the
-views of the ECO 1 levels are not made yet, so no figure on this page is theirs.
+``eco1-layout``), with the same ports, pins and clock budget as its base, and its views
+(``make eco1-short-handoff``) are made. The full outline's ECO level has no final
+database yet, and no figure on this page is from an ECO level.
 
 Hand-off views
 --------------

@@ -127,6 +127,40 @@ detailed route again, but gave them no new guides. The third attempt ended with
 leaves and clock nets next to the new registers, and did not fall below 192 in
 its last five passes. The check failed the stage as it must.
 
-The retry in ``flow/scripts/eco_route.tcl`` now destroys those wires inside an
-incremental global route, so that the nets get guides before the next detailed
-route.
+A second run destroyed those wires inside an incremental global route before
+the retry, so that the nets would get new guides. The first attempt stopped on
+the same pin at the same pass, which shows that the stop is deterministic. The
+retry's first pass then ended with 22,677 markers, against 436 in the first
+attempt, so the router had taken far more nets than the three that were meant.
+A route from that state could not end clean within the stage's cap of eight
+passes, so the run was stopped in its second pass and the change to
+``eco_route.tcl`` was taken back. The retry is as it was in run
+``hold-incremental``, where no route needed it.
+
+The stop comes in the router's third pass, on the scan input of
+``u_encode/u_acos/angle[10]``, 1.35 um from the new gate ``u_encode/eco1_cell_6``,
+and then on the scan enable of ``u_encode/y[9][2]``, whose leaf net
+``scan_enable_1_253`` the ECO changed. It is not yet known which new wire takes
+the pin's last access point. The next attempt should route the nets of the
+cells next to the new ones with the change from the start, in one attempt,
+rather than after a stop.
+
+``dpac-eco1`` is therefore not signed off. Its frozen table in
+``signoff/dpac_eco1.toml`` lists the 13 hold buffers of this layout and the
+same patch cells as the short outline, but it has not been run on a database.
+
+Hand-off views
+--------------
+
+``make eco1-short-handoff`` wrote the short ECO level's views into
+``build/handoff-short-eco1``, and the comparison of every Liberty arc with the
+block timed flat (``check_handoff.py compare --label short-eco1``) ended with
+"HANDOFF PASS: 0 failures". ``make eco1-handoff-check`` reads the views of both
+ECO outlines together and was not run, since the full outline has none.
+
+Not run
+-------
+
+The full outline's ECO database, its sign-off, targets, scan shift, reset and
+clock report, and its views. The short ECO level's release bars
+(``make release-short-eco1``) were not run either.

@@ -35,10 +35,6 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 3 || [llength $pins] == 0} {
     error $message
   }
-  # The nets get new guides from an incremental global route, since the
-  # detailed router leaves a net without guides unrouted or shorted
-  # (192 markers in the full outline's ECO 1 route without them).
-  global_route -start_incremental
   foreach {line name} $pins {
     set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
     utl::warn FLW 989 "No access to pin $name: net [$net getName] is routed again."
@@ -49,7 +45,6 @@ for {set attempt 1} {1} {incr attempt} {
       lappend changed $net
     }
   }
-  global_route -end_incremental
 }
 
 # The router's final markers in the whole block; check_eco.tcl fails on any
