@@ -66,7 +66,10 @@ ECO1_SHORT_WORK = build/eco1-short-layout
 ECO1_RESULTS = $(ECO1_WORK)/results/asap7/dpac/base
 ECO1_SHORT_RESULTS = $(ECO1_SHORT_WORK)/results/asap7/dpac/base
 ECO1_LAYOUT_INPUTS = $(ECO1_PATCH) $(ECO1_SCAN_POINTS) $(ECO1_CHAINS) eco/eco1/layout.tcl \
-  flow/scripts/eco_place.tcl flow/scripts/eco_route.tcl $(FLOW_ECO_INPUTS)
+  eco/eco1/route.tcl eco/eco1/check_route.tcl $(FLOW_ECO_INPUTS)
+# Every signal net is routed again on its guide (route.tcl), with the flow's
+# own limit of router passes
+ECO1_ROUTE_ITERATIONS = 64
 ECO1_FINAL_INPUTS = flow/config.mk flow/final.mk flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl \
   flow/scripts/final_corners.tcl
 
@@ -81,15 +84,12 @@ eco1_layout_run = mkdir -p $(1)/results/asap7/dpac/base && \
 	cp $(2)/6_final.sdc $(1)/results/asap7/dpac/base/5_route.sdc && \
 	ECO1_ROUTE=$(3) ECO1_PATCH=$(ECO1_PATCH) ECO1_SCAN_POINTS=$(ECO1_SCAN_POINTS) ECO1_CHAINS=$(ECO1_CHAINS) \
 	ECO1_BASE_SPEF=$(2)/6_final.spef ECO1_HOLD_SDC=$(FLOW_ECO_HOLD_SDC) \
-	ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) \
+	ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
 	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/eco1/layout.tcl RUN_LOG_NAME_STEM=5_eco1_1_layout
 
 # $(call eco1_layout_steps,work folder,base results folder)
 eco1_layout_steps = $(call eco1_layout_run,$(1),$(2),1) && \
-	ECO_RESULT=5_eco.odb ECO_DRC=5_eco_check_before.rpt ECO_WINDOW_MARGIN=$(FLOW_ECO_WINDOW_MARGIN) \
-	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_eco.tcl RUN_LOG_NAME_STEM=5_eco1_2_check_before && \
-	ECO_RESULT=5_eco.odb ECO_DRC=5_eco_check_after.rpt ECO_DRC_BEFORE=5_eco_check_before.rpt \
-	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_eco.tcl RUN_LOG_NAME_STEM=5_eco1_3_check_after
+	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/eco1/check_route.tcl RUN_LOG_NAME_STEM=5_eco1_2_check
 
 # $(call eco1_final_steps,work folder)
 eco1_final_steps = cp $(1)/results/asap7/dpac/base/5_eco.odb $(1)/results/asap7/dpac/base/6_1_fill.odb && \
@@ -115,6 +115,33 @@ eco1-short-layout: eco-short-final eco1-patch
 	  --inputs $(ECO1_SHORT_RESULTS)/5_eco.odb $(ECO1_SHORT_RESULTS)/5_route.sdc $(ECO1_FINAL_INPUTS) \
 	  --outputs $(ECO1_SHORT_RESULTS)/6_final.odb $(ECO1_SHORT_RESULTS)/6_final.gds \
 	  -- "$(call eco1_final_steps,$(ECO1_SHORT_WORK))"
+
+# The route check must fail on a routed list that lacks one routed net, on a
+# marker in the router's report and on a report line that it cannot read.
+# ECO1_ROUTE_TEST_RESULTS holds a routed ECO (5_eco.odb, 5_eco_routed.txt).
+ECO1_ROUTE_TEST_RESULTS = $(ECO1_RESULTS)
+ECO1_ROUTE_TEST = build/eco1-route-check-test
+ECO1_ROUTE_MARKER = violation type: Metal Spacing\n\tsrcs: net:scan_enable_1_118 net:VSS\n\tbbox = (83.4840, 111.7490) - (83.5020, 111.7630) on Layer M3
+.PHONY: eco1-route-check-test
+eco1-route-check-test:
+	set -e; for case in missing marker unread; do \
+	  work=$(ECO1_ROUTE_TEST)/$$case; rm -rf $$work; \
+	  results=$$work/results/asap7/dpac/base; reports=$$work/reports/asap7/dpac/base; \
+	  mkdir -p $$results $$reports; \
+	  ln -s $(abspath $(ECO1_ROUTE_TEST_RESULTS))/5_eco.odb $$results/5_eco.odb; \
+	  cp $(ECO1_ROUTE_TEST_RESULTS)/5_eco_routed.txt $$results/5_eco_routed.txt; \
+	  : > $$reports/5_eco_drc.rpt; \
+	  case $$case in \
+	    missing) sed -i 1d $$results/5_eco_routed.txt; code=FLW-1026;; \
+	    marker) printf '$(ECO1_ROUTE_MARKER)\n' > $$reports/5_eco_drc.rpt; code=FLW-1007;; \
+	    unread) printf 'no marker here\n' > $$reports/5_eco_drc.rpt; code=FLW-1014;; \
+	  esac; \
+	  if $(call eco1_orfs,$$work) run RUN_SCRIPT=$(CURDIR)/eco/eco1/check_route.tcl \
+	    RUN_LOG_NAME_STEM=check > $$work.log 2>&1; then \
+	    echo "check_route.tcl passed the $$case case"; exit 1; fi; \
+	  grep -m1 "$$code" $$work.log || { echo "check_route.tcl failed the $$case case without $$code"; exit 1; }; \
+	done
+	echo "the route check failed on every bad input as it must"
 
 # Patch, placement, clocks, scan and hold of one outline without the route,
 # for a look at the change before the route's budget is spent: 5_eco1_edit.odb,

@@ -725,4 +725,4 @@ foreach name [dict keys $changed_names] {
     lappend changed $net
   }
 }
-source $flow_scripts/eco_route.tcl
+source [file join [file dirname [info script]] route.tcl]
