@@ -4,6 +4,9 @@ export TMPDIR = /tmp
 
 SIGNOFF = signoff run signoff/dpac.toml
 SIGNOFF_OUT = build/signoff
+# Flags of the sign-off runs of `make signoff`. The release bars need a run
+# of their own (`make release`), which compares its figures with the record.
+SIGNOFF_FLAGS = --record
 
 .PHONY: release test ci model-test transpose-check cases bench function early floorplan-check signoff
 
@@ -55,7 +58,7 @@ signoff-full: flow-final
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) FLOW_CLOCK_STAGE=6_final \
 	  FLOORPLAN_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb GATE_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  GATE_WORK=build/gate-final || status=1; \
-	$(SIGNOFF) -j 8 --record --out $(SIGNOFF_OUT)/dpac || status=1; \
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpac || status=1; \
 	exit $$status
 
 # Continuous integration: the RTL checks and the layout checks side by side.

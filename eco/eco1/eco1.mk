@@ -231,17 +231,27 @@ eco1-short-reset-x: eco1-short-layout
 # Sign-off of the ECO levels: ECO 1's own checks on each outline, then every
 # check of the command. The layouts come first, one at a time, since each
 # routes the whole block.
-ECO1_OWN_CHECKS = eco1-targets eco1-short-targets eco1-chains-check eco1-scan-shift eco1-short-scan-shift \
-  eco1-reset-x eco1-short-reset-x eco1-clock-report eco1-short-clock-report
-.PHONY: signoff-eco1 eco1-own-checks
+ECO1_OWN_CHECKS_FULL = eco1-targets eco1-scan-shift eco1-reset-x eco1-clock-report
+ECO1_OWN_CHECKS_SHORT = eco1-short-targets eco1-chains-check eco1-short-scan-shift eco1-short-reset-x \
+  eco1-short-clock-report
+ECO1_OWN_CHECKS = $(ECO1_OWN_CHECKS_FULL) $(ECO1_OWN_CHECKS_SHORT)
+.PHONY: signoff-eco1 signoff-eco1-full signoff-eco1-short eco1-own-checks
 eco1-own-checks: eco1-layout eco1-short-layout
 	$(MAKE) --no-print-directory -k -o eco1-layout -o eco1-short-layout $(ECO1_OWN_CHECKS)
 
-signoff-eco1: eco1-layout eco1-short-layout
+# Each ECO level: its own checks, then signoff
+signoff-eco1: signoff-eco1-full signoff-eco1-short
+
+signoff-eco1-full: eco1-layout
 	status=0; \
-	$(MAKE) --no-print-directory -o eco1-layout -o eco1-short-layout eco1-own-checks || status=1; \
-	signoff run signoff/dpac_eco1.toml -j 8 --record --out $(SIGNOFF_OUT)/dpac-eco1 || status=1; \
-	signoff run signoff/dpac_short_eco1.toml -j 8 --record --out $(SIGNOFF_OUT)/dpac-short-eco1 || status=1; \
+	$(MAKE) --no-print-directory -k -o eco1-layout $(ECO1_OWN_CHECKS_FULL) || status=1; \
+	signoff run signoff/dpac_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpac-eco1 || status=1; \
+	exit $$status
+
+signoff-eco1-short: eco1-short-layout eco1-layout
+	status=0; \
+	$(MAKE) --no-print-directory -k -o eco1-layout -o eco1-short-layout $(ECO1_OWN_CHECKS_SHORT) || status=1; \
+	signoff run signoff/dpac_short_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpac-short-eco1 || status=1; \
 	exit $$status
 
 # Hand-off views of both ECO outlines, with the full outline's ECO chain list,

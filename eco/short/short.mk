@@ -117,7 +117,7 @@ signoff-short: eco-short-final flow-final
 	  FLOW_WORK=$(ECO_SHORT_WORK) FLOW_CLOCK_STAGE=6_final GATE_RESULTS=$(ECO_SHORT_RESULTS) \
 	  GATE_ODB=$(ECO_SHORT_RESULTS)/6_final.odb GATE_CHAINS=$(FLOW_RESULTS)/scan_chains.json \
 	  GATE_WORK=build/gate-short || status=1; \
-	signoff run signoff/dpac_short.toml -j 8 --record --out $(SIGNOFF_OUT)/dpac-short || status=1; \
+	signoff run signoff/dpac_short.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpac-short || status=1; \
 	exit $$status
 
 # Hand-off views of the short outline in build/handoff-short, with the chain
