@@ -569,9 +569,19 @@ ABC's ``cec``.
    and the SI of each register after an insertion point), with one BUFx2 at a
    time while the FF slack on the base's extraction is under 10 ps and the SS
    setup slack stays above 10 ps.
-#. Every changed net is routed by the router's incremental mode in the whole
-   block, and the ECO stage's rule check compares boxes around every changed
-   shape with the base.
+#. The changed nets get new guides from an incremental global route, every
+   other net keeps the guide that the database holds, every signal wire goes,
+   and the router routes the whole block again as in the flow's detailed route
+   (``eco/eco1/route.tcl``). ``eco/eco1/check_route.tcl`` then fails unless
+   every routed net was routed again and the router's final report over the
+   whole block holds no marker. The router's incremental mode, which keeps the
+   other wires, stopped in the full outline's third pass on pins that had lost
+   their access points (DRT-1231, on nets that the ECO had not changed), and a
+   retry in the same session ended at 192 markers (run ``eco1-layout``). The
+   full route costs as much as the flow's (36 minutes and 25.0 GB on the full
+   outline, run ``eco1-route-every``), so a layout run must run alone. Since no
+   wire keeps its place, the ECO stage's box-by-box comparison with the base
+   does not serve, and signoff's rule deck checks the GDS.
 
 The library's scan flop has only QN, so the new site register drives 20 of the
 stage-20 adder's select pins directly and the other 9 through one inverter.

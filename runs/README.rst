@@ -238,6 +238,15 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 0 (short); 192 router markers (full)
      - 9,462.1 (short)
+   * - ``eco1-route-every``
+     - ECO 1 on the full outline with every net routed again; sign-off without
+       a record (29 checks passed, ``record`` failed)
+     - +35.8
+     - 0
+     - +7.6 (FF)
+     - 
+     - 0 router
+     - 9,444.0
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and
