@@ -197,7 +197,12 @@ against the released RTL, bench and run records before the plan changed.
        marker, memory advance 78.5 ps after it). Run ``eco1-layout``: 15 hold
        buffers at the ECO's 36 endpoints in the short outline, whose route ran
        alone (19.3 minutes, 24.2 GB), sign-off hold +9.66 ps at FF in both
-       modes and a memory advance of 61.3 ps. Open: ``dpac-eco1``.
+       modes and a memory advance of 61.3 ps. The full outline's incremental
+       route stopped on DRT-1231; the ECO route now takes every wire again
+       (run ``eco1-route-every``: 36.0 minutes, 24.95 GB, run alone). Run
+       ``release-1.2``: ``dpac-eco1`` SIGNOFF PASS, hold +7.6 ps at FF in both
+       modes (the plan's 10 ps margin missed, ``hold_margin``), memory advance
+       77.8 ps.
    * - E5
      - The protocol-error case sends tag 5 as an unknown tag with bit 0 set, so on
        the ECO RTL every later tile of the run is inverted and the frozen vectors

@@ -43,8 +43,8 @@ eco1-clock-report eco1-select-timing``), all passed::
     removed, 35 start cells rewired, none moved or resized, pins unchanged
     scan shift: PASS 16 chains, 7952 registers, 1126 cycles
     reset x: PASS 19 outputs from cycle 4 of 400, rst_n low for 1 cycles
-    clock report: pass (least memory clock advance 77.5 ps at FF,
-                  u_transpose_2/u_bank_1 rclk)
+    clock report: pass (least memory clock advance 77.8 ps at FF,
+                  u_band_limit/u_mask_2 clk)
     ECO1 select: stage-20 sum, every path   slack 195.5 ps at u_encode/pad[20][7]$_DFF_P_/D
 
 Sign-off

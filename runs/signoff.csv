@@ -16,6 +16,23 @@ dpac,setup_slack_ns,0.038237
 dpac,synth_cells,69129
 dpac,timed_endpoints,34406
 dpac,wire_length_um,257583
+dpac-eco1,bench_latency_cycles,2278
+dpac-eco1,bench_max_latency_cycles,2278
+dpac-eco1,bench_min_latency_cycles,2278
+dpac-eco1,bench_tile_interval_cycles,1024
+dpac-eco1,cell_area_um2,9443.98
+dpac-eco1,core_area_um2,25112.1
+dpac-eco1,die_area_um2,26537.9
+dpac-eco1,excepted_endpoints,0
+dpac-eco1,exceptions,2
+dpac-eco1,hold_slack_ns,0.007591
+dpac-eco1,latency_spread_cycles,0
+dpac-eco1,period_ns,0.909
+dpac-eco1,power_mw,121.803
+dpac-eco1,setup_slack_ns,0.035786
+dpac-eco1,synth_cells,69541
+dpac-eco1,timed_endpoints,34454
+dpac-eco1,wire_length_um,258180
 dpac-short,bench_latency_cycles,2278
 dpac-short,bench_max_latency_cycles,2278
 dpac-short,bench_min_latency_cycles,2278

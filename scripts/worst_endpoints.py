@@ -10,7 +10,8 @@ import re
 import sys
 from pathlib import Path
 
-CASES = (("setup", "func", "SS"), ("hold", "func", "FF"), ("hold", "shift", "FF"), ("hold", "func", "SS"))
+CASES = (("setup", "func", "SS"), ("hold", "func", "FF"), ("hold", "shift", "FF"), ("hold", "func", "SS"),
+         ("hold", "shift", "SS"))
 
 
 def paths(report):
