@@ -99,7 +99,7 @@ was worked into the specification in the same way.
      - medium
      - Both outlines are sized at RTL freeze from the frozen scan netlist.
      - Floorplan check of utilization against 50%, and of the short outline
-       against 55% (in CI; runs ``release-1.0`` and ``hold-incremental``:
+       against 55% (in CI; runs ``release-1.0``, ``hold-incremental`` and ``release-1.2``:
        49.98% and 55.21%).
    * - R10
      - With ``scan_en`` held at 1 no edge passes the clock gates, so shift-mode hold
@@ -152,8 +152,9 @@ against the released RTL, bench and run records before the plan changed.
        new register to the nearest leaf below its own unit's gate and stops if the
        leaf traces to another gate. Run ``eco1-layout``: ``dpac-short-eco1``
        passes both checkerboard runs on its synthesized and final netlists and
-       proves all 7,952 registers equivalent. Open: the same on ``dpac-eco1``,
-       whose route failed its check (see the run).
+       proves all 7,952 registers equivalent. Run ``release-1.2``: the same on
+       ``dpac-eco1`` and ``dpac-short-eco1`` (sign-off's gate simulation and
+       equivalence checks pass in both).
    * - E2
      - Copying the whole fan-in cone of a changed register such as ``pad[20]``
        brings a new add, subtract and select, and sweeps the old cone with its
@@ -170,7 +171,9 @@ against the released RTL, bench and run records before the plan changed.
        Run ``eco1-layout``: the ``[frozen]`` check of ``dpac-short-eco1``
        (ports, netlist, pins and placement kept, 103 cells named) passes, and
        ``make eco1-short-targets`` finds exactly the four swept cells removed
-       and no start cell moved. Open: the same on ``dpac-eco1``.
+       and no start cell moved. Run ``release-1.2``: the same on both ECO
+       levels (``[frozen]`` PASS; 13 and 15 hold buffers, 4 swept cells, no
+       start cell moved).
    * - E3
      - Stitching each new register after its nearest register picks different
        chains in the two outlines, so the short outline's shift simulation against
@@ -182,7 +185,9 @@ against the released RTL, bench and run records before the plan changed.
        eco1-chains-check`` compares both outlines' lists and its ``-test`` fails on
        a swapped pair. Run ``eco1-layout``: both outlines' lists are the same,
        and the short ECO database shifts all 16 chains along the full outline's
-       list. Open: the shift on the full outline's routed ECO database.
+       list. Run ``release-1.2``: both ECO databases shift all 16 chains
+       (7,952 registers) along the full outline's ECO list, and the two lists
+       are the same.
    * - E4
      - A hold round on the routed extraction adds buffers over the whole core that
        are not the ECO's, and the incremental route on the whole block runs like a
@@ -200,9 +205,9 @@ against the released RTL, bench and run records before the plan changed.
        modes and a memory advance of 61.3 ps. The full outline's incremental
        route stopped on DRT-1231; the ECO route now takes every wire again
        (run ``eco1-route-every``: 36.0 minutes, 24.95 GB, run alone). Run
-       ``release-1.2``: ``dpac-eco1`` SIGNOFF PASS, hold +7.6 ps at FF in both
-       modes (the plan's 10 ps margin missed, ``hold_margin``), memory advance
-       77.8 ps.
+       ``release-1.2``: ``dpac-eco1`` and ``dpac-short-eco1`` SIGNOFF PASS, hold
+       +7.6 and +8.1 ps at FF in both modes (the plan's 10 ps margin missed,
+       ``hold_margin``), memory advance 77.8 and 61.6 ps.
    * - E5
      - The protocol-error case sends tag 5 as an unknown tag with bit 0 set, so on
        the ECO RTL every later tile of the run is inverted and the frozen vectors
@@ -213,4 +218,5 @@ against the released RTL, bench and run records before the plan changed.
        ECO 1.
      - Bench run ``protocol_errors`` on the patched RTL (``make eco1-bench``,
        passes; the frozen vectors fail on the patched RTL), and on the netlists of
-       ``dpac-short-eco1`` (run ``eco1-layout``). Open: ``dpac-eco1``.
+       ``dpac-short-eco1`` (run ``eco1-layout``), and on both ECO levels in run
+       ``release-1.2`` (sign-off's bench and gate simulation pass).

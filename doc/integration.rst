@@ -127,7 +127,7 @@ Both modes are timed with propagated clocks, 27 ps of setup and 8 ps of hold
 uncertainty, so the chip's clock should reach the pin with no more skew than that
 budget assumes.
 
-The block's registers see the clock about 272 ps (SS) after it reaches the pin.
+The block's registers see the clock about 276 ps (SS) after it reaches the pin.
 The chip's tree must deliver ``clk`` to the block's pin that much earlier than to
 its own registers that exchange data with the block, so that both sides count the
 port budgets from the same edge. The mean arrival is the one that sign-off uses
@@ -136,7 +136,7 @@ for the port budgets. The models also carry the spread as clock-tree-path arcs o
 registers on purpose) and the latest register, with sign-off's derates and as
 tables over the transition at ``clk``.
 
-.. list-table:: Clock insertion from the edge at the driver of ``clk`` (ps), run ``handoff-models``
+.. list-table:: Clock insertion from the edge at the driver of ``clk`` (ps), run ``release-1.2``
    :header-rows: 1
 
    * - Outline
@@ -146,26 +146,47 @@ tables over the transition at ``clk``.
      - Model, latest register
    * - full
      - SS
-     - 272.0
-     - 101.6
-     - 308.6
+     - 276.0
+     - 96.1
+     - 311.1
    * - full
      - FF
-     - 163.1
-     - 63.5
-     - 189.5
+     - 165.3
+     - 62.7
+     - 190.7
    * - short
      - SS
-     - 272.3
-     - 100.4
-     - 305.9
+     - 275.2
+     - 93.6
+     - 309.7
    * - short
      - FF
-     - 162.6
-     - 62.5
-     - 189.4
+     - 164.2
+     - 60.7
+     - 194.3
+   * - full, ECO 1
+     - SS
+     - 275.2
+     - 95.4
+     - 310.3
+   * - full, ECO 1
+     - FF
+     - 164.7
+     - 62.2
+     - 189.9
+   * - short, ECO 1
+     - SS
+     - 274.9
+     - 93.5
+     - 309.4
+   * - short, ECO 1
+     - FF
+     - 164.0
+     - 60.6
+     - 193.7
 
-The mean arrivals come from the SDC writer's session with a ``BUFx4_ASAP7_75t_L``
+Both tables are written by ``scripts/integration_tables.py`` from the hand-off
+views of each level in run ``release-1.2``. The mean arrivals come from the SDC writer's session with a ``BUFx4_ASAP7_75t_L``
 driving ``clk``, and the model's arcs from the functional models at a 20 ps
 transition at the pin.
 
@@ -219,7 +240,7 @@ uses the free-running register nearest the functional mode's mean. With
 ``-reference_pin`` the delays hold at any corner, and OpenSTA counts them from the
 register's late arrival for setup and its early arrival for hold, as sign-off does.
 
-.. list-table:: Reference registers of the hand-off SDCs, arrival midpoints (ps)
+.. list-table:: Reference registers of the hand-off SDCs, arrival midpoints (ps), run ``release-1.2``
    :header-rows: 1
 
    * - Outline
@@ -229,24 +250,44 @@ register's late arrival for setup and its early arrival for hold, as sign-off do
      - FF
    * - full
      - ``func``
-     - ``u_fft_row_fwd/g_forward.u_twiddle_fine/cosine_held[5]$_DFF_P_``
-     - 274.8
-     - 165.8
+     - ``u_encode/y[7][15]$_DFF_P_``
+     - 275.9
+     - 165.3
    * - full
      - ``shift``
-     - ``u_fft_col_inv/g_inverse.u_span_8/token_delay[0]$_SDFF_PP0_``
-     - 277.6
-     - 162.8
+     - ``u_fft_col_inv/g_inverse.u_twiddle_fine/token_delay[2]$_SDFF_PP0_``
+     - 280.1
+     - 162.6
    * - short
      - ``func``
-     - ``u_encode/re_1[12]$_DFF_P_``
-     - 274.9
-     - 165.3
+     - ``u_fft_row_inv/g_inverse.u_twiddle_fine/re_sum_held[11]$_DFF_P_``
+     - 275.2
+     - 164.2
    * - short
      - ``shift``
-     - ``u_fft_row_inv/g_inverse.u_twiddle_fine/token_delay[2]$_SDFF_PP0_``
-     - 283.2
-     - 166.6
+     - ``u_transpose_1/read_count[3]$_SDFFE_PP0P_``
+     - 284.3
+     - 164.5
+   * - full, ECO 1
+     - ``func``
+     - ``u_fft_col_inv/g_inverse.u_span_2/delay_im[0][9]$_DFF_P_``
+     - 275.2
+     - 164.8
+   * - full, ECO 1
+     - ``shift``
+     - ``u_fft_col_inv/g_inverse.u_twiddle_fine/token_delay[2]$_SDFF_PP0_``
+     - 280.1
+     - 162.8
+   * - short, ECO 1
+     - ``func``
+     - ``u_fft_row_fwd/g_forward.u_span_2/delay_re[0][3]$_DFF_P_``
+     - 274.9
+     - 164.0
+   * - short, ECO 1
+     - ``shift``
+     - ``u_fft_col_fwd/g_forward.u_span_2/token_delay[1]$_SDFF_PP0_``
+     - 284.7
+     - 165.3
 
 The chip will time the block flat with ``dpac.v`` and ``dpac.spef``, so the
 hand-off SPEF must time it as sign-off does. It is the flow's own extraction of

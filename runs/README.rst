@@ -239,14 +239,15 @@ before the clock tree it is timed with ideal clocks.
      - 0 (short); 192 router markers (full)
      - 9,462.1 (short)
    * - ``release-1.2``
-     - every level from a clean clone (in progress): ``dpac`` and ``dpac-eco1``
-       SIGNOFF PASS
-     - +38.2; +35.8 (ECO)
+     - every level from a clean clone: ``dpac``, ``dpac-short``, ``dpac-eco1``
+       and ``dpac-short-eco1`` SIGNOFF PASS, release bars PASS, hand-off checks
+       PASS
+     - +38.2; +29.8 (short); +35.8, +31.9 (ECO)
      - 0
-     - +9.6; +7.6 (ECO, FF)
+     - +9.6; +9.98 (short); +7.6, +8.1 (ECO, FF)
      - 
      - 0 router
-     - 9,436.1; 9,444.0 (ECO)
+     - 9,436.1; 9,454.1; 9,444.0, 9,462.1
    * - ``eco1-route-every``
      - ECO 1 on the full outline with every net routed again; sign-off without
        a record (29 checks passed, ``record`` failed)

@@ -59,11 +59,11 @@ dpac-short-eco1,core_area_um2,22730.8
 dpac-short-eco1,die_area_um2,24105.3
 dpac-short-eco1,excepted_endpoints,0
 dpac-short-eco1,exceptions,2
-dpac-short-eco1,hold_slack_ns,0.009664
+dpac-short-eco1,hold_slack_ns,0.008073
 dpac-short-eco1,latency_spread_cycles,0
 dpac-short-eco1,period_ns,0.909
-dpac-short-eco1,power_mw,122.127
-dpac-short-eco1,setup_slack_ns,0.027539
+dpac-short-eco1,power_mw,122.125
+dpac-short-eco1,setup_slack_ns,0.031902
 dpac-short-eco1,synth_cells,69541
 dpac-short-eco1,timed_endpoints,34454
-dpac-short-eco1,wire_length_um,267875
+dpac-short-eco1,wire_length_um,267855
