@@ -14,6 +14,7 @@ include flow/flow.mk
 include tb/gate/gate.mk
 include eco/short/short.mk
 include eco/eco1/eco1.mk
+include grade/fast/fast.mk
 
 # Model
 model-test:

@@ -1,0 +1,156 @@
+# 1.25 GHz grade `dpac-fast`: the released function (ECO 1's patched copy, in
+# a copy of its own with the grade's patches) implemented anew at 800 ps in the
+# full outline of dpac. The stages run the released flow's scripts with the
+# grade's configuration (grade/fast/config.mk) in build/fast-flow. Every
+# setting of the grade that differs lives in the grade's own files, so no
+# stage of a released level reads a file that this grade changes.
+
+FAST_SRC = build/fast/src
+FAST_WORK = build/fast-flow
+FAST_RESULTS = $(FAST_WORK)/results/asap7/dpac/base
+FAST_REPORTS = $(FAST_WORK)/reports/asap7/dpac/base
+FAST_STAMPS = $(FAST_WORK)/stamps
+FAST_CONFIG = grade/fast/config.mk
+FAST_CONFIG_FILES = flow/config.mk $(FAST_CONFIG)
+FAST_SDC = constraints/fast/dpac_flow.sdc constraints/dpac_common.sdc
+FAST_FUNC_SDC = constraints/fast/dpac_func.sdc
+FAST_DESIGN_JSON = $(FAST_SRC)/flow_design.json
+FAST_RTL = $(shell test -f $(FAST_DESIGN_JSON) && python3 flow/design_files.py $(FAST_DESIGN_JSON) files)
+FAST_ORFS_BASE = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FAST_CONFIG) DPAC_ROOT=$(CURDIR) DESIGN_JSON=$(abspath $(FAST_DESIGN_JSON)) \
+	WORK_HOME=$(CURDIR)/$(FAST_WORK) NUM_CORES=$(FLOW_THREADS)
+FAST_ORFS = $(FAST_ORFS_BASE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FAST_RUN = $(FAST_ORFS) NUM_CORES=2 run
+
+.PHONY: fast-copy fast-synth fast-floorplan fast-global-place fast-place fast-cts fast-global-route \
+  fast-route fast-eco fast-final fast-place-report fast-place-image fast-endpoints fast-pins
+
+# Sources: ECO 1's copy made again, then the grade's own copy of it
+fast-copy: eco1-copy
+	python3 grade/fast/prepare.py $(ECO1_SRC) $(FAST_SRC)
+
+# The pin table, from dpac's floorplan (a generated file, committed)
+fast-pins: flow-floorplan
+	PINS_ODB=$(FLOW_RESULTS)/2_floorplan.odb PINS_FILE=grade/fast/pins.txt \
+	  $(FLOW_OPENROAD) grade/fast/write_pins.tcl
+
+# Synthesis and scan flop swap, with the released flow's settings
+fast-synth: fast-copy
+	$(FLOW_STAGE) synth $(FAST_STAMPS) \
+	  --inputs $(FAST_DESIGN_JSON) $(FAST_RTL) $(FAST_SDC) $(FAST_CONFIG_FILES) flow/synth.mk \
+	    flow/design_files.py flow/scripts/scan_swap.tcl flow/scripts/synth_registers.tcl \
+	  --outputs $(FAST_RESULTS)/1_synth.odb $(FAST_RESULTS)/1_synth.sdc \
+	  -- "$(FAST_ORFS_BASE) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth"
+
+# Floorplan: dpac's outline, core and pins as fixed numbers, macros, taps and grid
+fast-floorplan: fast-synth
+	$(FLOW_STAGE) floorplan $(FAST_STAMPS) \
+	  --inputs $(FAST_RESULTS)/1_synth.odb $(FAST_RESULTS)/1_synth.sdc $(FAST_CONFIG_FILES) flow/floorplan.mk \
+	    flow/scripts/macro_place.tcl grade/fast/place_pins.tcl grade/fast/pins.txt \
+	    flow/scripts/pdn.tcl flow/scripts/set_rc.tcl \
+	  --outputs $(FAST_RESULTS)/2_floorplan.odb $(FAST_RESULTS)/2_floorplan.sdc \
+	  -- "$(FAST_ORFS) do-floorplan"
+
+# Global placement and scan stitching
+fast-global-place: fast-floorplan
+	$(FLOW_STAGE) global-place $(FAST_STAMPS) \
+	  --inputs $(FAST_RESULTS)/2_floorplan.odb $(FAST_RESULTS)/2_floorplan.sdc $(FAST_CONFIG_FILES) flow/place.mk \
+	    flow/scripts/set_rc.tcl flow/scripts/global_place_post.tcl flow/scripts/port_registers.tcl \
+	    flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl \
+	  --outputs $(FAST_RESULTS)/3_3_place_gp.odb \
+	  -- "$(FAST_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
+
+# Repair and legalization
+fast-place: fast-global-place
+	$(FLOW_STAGE) place $(FAST_STAMPS) \
+	  --inputs $(FAST_RESULTS)/3_3_place_gp.odb $(FAST_RESULTS)/2_floorplan.sdc $(FAST_CONFIG_FILES) flow/place.mk \
+	    flow/scripts/set_rc.tcl flow/scripts/repair_place.tcl \
+	  --outputs $(FAST_RESULTS)/3_place.odb $(FAST_RESULTS)/3_place.sdc \
+	  -- "$(FAST_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc"
+
+# Counts, threshold voltages, area and setup slack of the placed design, and
+# every failing endpoint by unit and stage
+fast-place-report: fast-place
+	$(FAST_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	ENDPOINTS_STAGE=3_place $(FAST_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/grade/fast/endpoints.tcl \
+	  RUN_LOG_NAME_STEM=3_place_endpoints
+
+fast-place-image: fast-place
+	IMAGE_ODB=$(FAST_RESULTS)/3_place.odb IMAGE_FILE=$(FAST_RESULTS)/3_place.png IMAGE_SCALE=4 \
+	  openroad -python -no_splash -exit flow/scripts/layout_image.py
+
+# Clock tree, memory clock taps, repair against the tree
+fast-cts: fast-place
+	$(FLOW_STAGE) cts $(FAST_STAMPS) \
+	  --inputs $(FAST_RESULTS)/3_place.odb $(FAST_RESULTS)/3_place.sdc $(FAST_SDC) $(FAST_CONFIG_FILES) flow/cts.mk \
+	    flow/scripts/set_rc.tcl flow/scripts/cts_arrival.tcl flow/scripts/cts_detach_memories.tcl \
+	    flow/scripts/cts_memory_tap.tcl flow/scripts/clock_rc.tcl \
+	  --outputs $(FAST_RESULTS)/4_cts.odb $(FAST_RESULTS)/4_cts.sdc \
+	  -- "$(FAST_ORFS) do-4_1_cts do-4_cts"
+
+# Global route with repair and antenna repair
+fast-global-route: fast-cts
+	$(FLOW_STAGE) global-route $(FAST_STAMPS) \
+	  --inputs $(FAST_RESULTS)/4_cts.odb $(FAST_RESULTS)/4_cts.sdc $(FAST_CONFIG_FILES) flow/cts.mk flow/route.mk \
+	    flow/scripts/set_rc.tcl flow/scripts/route_layers.tcl flow/scripts/route_rc.tcl \
+	  --outputs $(FAST_RESULTS)/5_1_grt.odb $(FAST_RESULTS)/5_1_grt.sdc \
+	  -- "$(FAST_ORFS) do-5_1_grt"
+
+# Detailed route, antenna repair and filler cells: about 24 GB, run alone
+fast-route: fast-global-route
+	$(FLOW_STAGE) route $(FAST_STAMPS) \
+	  --inputs $(FAST_RESULTS)/5_1_grt.odb $(FAST_RESULTS)/5_1_grt.sdc $(FAST_CONFIG_FILES) flow/route.mk \
+	    flow/scripts/set_rc.tcl \
+	  --outputs $(FAST_RESULTS)/5_route.odb $(FAST_RESULTS)/5_route.sdc \
+	  -- "$(FAST_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# The released flow's ECO on the routed database, with the grade's SDCs in
+# place of the released ones
+FAST_ECO_INPUTS = $(FAST_FUNC_SDC) $(FAST_SDC) $(FAST_CONFIG) \
+  $(filter-out constraints/dpac_func.sdc constraints/dpac_flow.sdc,$(FLOW_ECO_INPUTS))
+fast_eco_steps = $(subst constraints/dpac_flow.sdc,constraints/fast/dpac_flow.sdc,$(subst \
+  constraints/dpac_func.sdc,$(FAST_FUNC_SDC),$(call flow_eco_steps,$(FAST_ORFS))))
+fast-eco: fast-route
+	$(FLOW_STAGE) eco $(FAST_STAMPS) \
+	  --inputs $(FAST_RESULTS)/5_route.odb $(FAST_ECO_INPUTS) \
+	  --outputs $(FAST_RESULTS)/5_eco.odb \
+	  -- "$(fast_eco_steps)"
+
+# Final report at each corner on a new extraction, and GDS
+fast-final: fast-eco
+	$(FLOW_STAGE) final $(FAST_STAMPS) \
+	  --inputs $(FAST_RESULTS)/5_eco.odb $(FAST_RESULTS)/5_route.sdc $(FAST_CONFIG_FILES) flow/final.mk \
+	    flow/scripts/set_rc.tcl flow/scripts/extraction_rc.tcl flow/scripts/final_corners.tcl \
+	  --outputs $(FAST_RESULTS)/6_final.odb $(FAST_RESULTS)/6_final.gds \
+	  -- "cp $(FAST_RESULTS)/5_eco.odb $(FAST_RESULTS)/6_1_fill.odb && \
+	    $(FAST_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds"
+
+# Failing endpoints by unit and stage at any stage (FAST_ENDPOINTS_STAGE)
+FAST_ENDPOINTS_STAGE = 3_place
+fast-endpoints:
+	ENDPOINTS_STAGE=$(FAST_ENDPOINTS_STAGE) $(FAST_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/grade/fast/endpoints.tcl \
+	  RUN_LOG_NAME_STEM=$(FAST_ENDPOINTS_STAGE)_endpoints
+
+# The grade's die, core and every signal pin's layer and shape against dpac's
+# final database (FAST_OUTLINE_ODB: the grade's floorplan or later)
+FAST_OUTLINE_ODB = $(FAST_RESULTS)/2_floorplan.odb
+FAST_OUTLINE_CHECK = openroad -no_init -no_splash -threads 2 -exit grade/fast/check_outline.tcl
+.PHONY: fast-outline-check fast-outline-check-test
+fast-outline-check: fast-floorplan flow-final
+	REFERENCE_ODB=$(FLOW_RESULTS)/6_final.odb FAST_ODB=$(FAST_OUTLINE_ODB) $(FAST_OUTLINE_CHECK)
+
+# The same check on a copy with the core one row lower, one west pin moved
+# north and one scan pin on another layer must fail on each
+FAST_OUTLINE_BAD = $(FAST_WORK)/tests/outline_bad
+fast-outline-check-test: fast-floorplan flow-final
+	mkdir -p $(dir $(FAST_OUTLINE_BAD))
+	GOOD_ODB=$(FAST_RESULTS)/2_floorplan.odb BAD_ODB=$(FAST_OUTLINE_BAD).odb \
+	  $(FLOW_OPENROAD) grade/fast/outline_bad.tcl > $(FAST_OUTLINE_BAD)_edit.log
+	! REFERENCE_ODB=$(FLOW_RESULTS)/6_final.odb FAST_ODB=$(FAST_OUTLINE_BAD).odb $(FAST_OUTLINE_CHECK) \
+	  > $(FAST_OUTLINE_BAD).log 2>&1
+	grep "^PASS die:" $(FAST_OUTLINE_BAD).log
+	grep "^FAIL core:" $(FAST_OUTLINE_BAD).log
+	grep "^FAIL pins:" $(FAST_OUTLINE_BAD).log
+	grep "^  in_valid {M4 .*} -> {M4 " $(FAST_OUTLINE_BAD).log
+	grep '^  scan_out\[3\] {M5 .*} -> {M6 ' $(FAST_OUTLINE_BAD).log
+	echo "the outline check failed on the broken copy as it must"
