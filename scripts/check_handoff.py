@@ -419,7 +419,10 @@ def check_pins(report, outlines):
 
 def check(arguments):
     report = Report()
-    outlines = {"full": arguments.full, "short": arguments.short}
+    first, second = arguments.labels
+    if first == second:
+        sys.exit("check_handoff.py: the two folders need different labels")
+    outlines = {first: arguments.full, second: arguments.short}
     ready = {label: check_views(report, label, folder) for label, folder in outlines.items()}
     if not all(ready.values()):
         return report
@@ -554,7 +557,10 @@ def main():
     checking = commands.add_parser("check", help="every view present and read back, pins equal "
                                    "in both outlines")
     checking.add_argument("full")
-    checking.add_argument("short")
+    checking.add_argument("short", help="the second folder: the short outline's views, or a grade's "
+                          "in the same outline")
+    checking.add_argument("--labels", nargs=2, default=["full", "short"], metavar=("FIRST", "SECOND"),
+                          help="names of the two folders in the report (default: full short)")
     comparing = commands.add_parser("compare", help="every Liberty model against the block timed flat")
     comparing.add_argument("folder")
     comparing.add_argument("--label", default="block", help="outline name in the session logs")

@@ -17,7 +17,7 @@ sdc = ["constraints/fast/dpac_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dpac_shift.sdc"]
+sdc = ["constraints/fast/dpac_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -9,6 +9,8 @@ set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_DIR)
 set spef $::env(HANDOFF_SPEF)
 set database $::env(RESULTS_DIR)/6_final.odb
+# Folder of the mode constraints: constraints, or a grade's own folder
+set constraints [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ? $::env(HANDOFF_CONSTRAINTS) : "constraints"}]
 
 read_db $database
 read_spef $spef
@@ -57,10 +59,10 @@ set dropped [copy_constraints constraints/dpac_common.sdc $model_sdc/dpac_common
 if {"set_driving_cell" ni $dropped || "set_load" ni $dropped} {
   utl::error FLW 980 "constraints/dpac_common.sdc: no driving cell or load found to leave out."
 }
-set dropped [copy_constraints constraints/dpac_$mode.sdc $model_sdc/dpac_$mode.sdc \
+set dropped [copy_constraints $constraints/dpac_$mode.sdc $model_sdc/dpac_$mode.sdc \
   [list constraints/dpac_common.sdc $model_sdc/dpac_common.sdc]]
 if {"set_case_analysis" ni $dropped} {
-  utl::error FLW 981 "constraints/dpac_$mode.sdc: no case analysis on scan_en found."
+  utl::error FLW 981 "$constraints/dpac_$mode.sdc: no case analysis on scan_en found."
 }
 read_sdc $model_sdc/dpac_$mode.sdc
 set handle [open $model_sdc/ports.sdc w]

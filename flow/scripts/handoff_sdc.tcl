@@ -42,6 +42,8 @@ proc arrival_window {pin scene} {
   return [list [tcl::mathfunc::min {*}$window] [tcl::mathfunc::max {*}$window]]
 }
 
+# Folder of the mode constraints: constraints, or a grade's own folder
+set constraints [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ? $::env(HANDOFF_CONSTRAINTS) : "constraints"}]
 set body $::env(OBJECTS_DIR)/handoff_$mode.sdc
 if {$mode eq "func"} {
   # With the tree built, the constraints give every port delay a reference
@@ -49,7 +51,7 @@ if {$mode eq "func"} {
   # corners. write_sdc keeps that pin and writes the budgets as numbers, so
   # the copy needs no helper of the sign-off command.
   set ::clock_tree_built 1
-  read_sdc constraints/dpac_$mode.sdc
+  read_sdc $constraints/dpac_$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $body
   set text [read_text $body]
@@ -61,7 +63,7 @@ if {$mode eq "func"} {
   # delays count instead from the free-running register nearest the
   # functional mode's mean at both corners: they are read here before the
   # tree counts, written, and read again with that pin.
-  read_sdc constraints/dpac_$mode.sdc
+  read_sdc $constraints/dpac_$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $body
   sta::worst_slack -max

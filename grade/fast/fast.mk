@@ -154,3 +154,59 @@ fast-outline-check-test: fast-floorplan flow-final
 	grep "^  in_valid {M4 .*} -> {M4 " $(FAST_OUTLINE_BAD).log
 	grep '^  scan_out\[3\] {M5 .*} -> {M6 ' $(FAST_OUTLINE_BAD).log
 	echo "the outline check failed on the broken copy as it must"
+
+# Own checks of the grade on its final database: floorplan and scan targets
+# (utilization of the scan netlist at floorplan, keep-outs, pin sides, macro
+# orientation, chains, routing layers, SLVT share), the outline against
+# dpac's, scan shift through all 16 chains, reset-x and the clock report
+# (skew, port registers within 5% of 800 ps, memory advance at FF)
+FAST_GATE = GATE_RESULTS=$(FAST_RESULTS) GATE_ODB=$(FAST_RESULTS)/6_final.odb \
+  GATE_CHAINS=$(FAST_RESULTS)/scan_chains.json GATE_WORK=build/gate-fast
+.PHONY: fast-floorplan-check fast-scan-shift fast-reset-x fast-clock-report fast-own-checks signoff-fast
+fast-floorplan-check: fast-final
+	FLOORPLAN_ODB=$(FAST_RESULTS)/2_floorplan.odb PLACED_ODB=$(FAST_RESULTS)/6_final.odb \
+	  FLOW_CONFIG=flow/config.mk $(FLOW_CHECK_FLOORPLAN)
+	$(MAKE) --no-print-directory -o fast-floorplan -o flow-final fast-outline-check \
+	  FAST_OUTLINE_ODB=$(FAST_RESULTS)/6_final.odb
+
+fast-scan-shift: fast-final
+	$(MAKE) --no-print-directory scan-shift $(FAST_GATE)
+
+fast-reset-x: fast-final
+	$(MAKE) --no-print-directory reset-x $(FAST_GATE)
+
+FAST_CLOCK_STAGE = 6_final
+fast-clock-report: fast-cts
+	CLOCK_REPORT_STAGE=$(FAST_CLOCK_STAGE) $(FAST_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(FAST_CLOCK_STAGE)
+
+FAST_OWN_CHECKS = fast-floorplan-check fast-scan-shift fast-reset-x fast-clock-report
+fast-own-checks: fast-final
+	$(MAKE) --no-print-directory -k -o fast-final -o fast-cts $(FAST_OWN_CHECKS)
+
+# The grade's level: its own checks, then every check of the command
+signoff-fast: fast-final
+	status=0; \
+	$(MAKE) --no-print-directory -k -o fast-final -o fast-cts $(FAST_OWN_CHECKS) || status=1; \
+	signoff run signoff/dpac_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dpac-fast || status=1; \
+	exit $$status
+
+.PHONY: release-fast
+release-fast:
+	signoff run signoff/dpac_fast.toml -j 8 --release --out $(SIGNOFF_OUT)/release-dpac-fast
+
+# Hand-off views of the grade in build/handoff-fast, made by the released
+# flow's view scripts with the grade's configuration and mode constraints;
+# then read back, with every pin compared with the full outline's views
+# (build/handoff), and every model compared with the block timed flat
+FAST_HANDOFF = build/handoff-fast
+.PHONY: fast-handoff fast-handoff-check fast-handoff-compare
+fast-handoff: fast-final
+	$(MAKE) --no-print-directory -o flow-final flow-handoff FLOW_WORK=$(FAST_WORK) FLOW_HANDOFF=$(FAST_HANDOFF) \
+	  HANDOFF_CONSTRAINTS=constraints/fast "FLOW_ORFS=$(FAST_ORFS_BASE)"
+
+fast-handoff-check:
+	$(HANDOFF_CHECK) check --labels full fast build/handoff $(FAST_HANDOFF)
+
+fast-handoff-compare:
+	set -o pipefail; $(HANDOFF_CHECK) compare --label fast $(FAST_HANDOFF) | tee $(FAST_HANDOFF)/compare.txt
