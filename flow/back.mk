@@ -248,31 +248,22 @@ handoff-compare:
 	set -o pipefail; $(HANDOFF_CHECK) compare --label full build/handoff | tee build/handoff/compare.txt
 	set -o pipefail; $(HANDOFF_CHECK) compare --label short build/handoff-short | tee build/handoff-short/compare.txt
 
-# The same comparison must fail on the functional models of an earlier release
-# (HANDOFF_OLD, one model a corner for both bounds), put in place of ours
-# beside our other views. The views are linked, all but the comparison's own
-# output, which the test's output would otherwise overwrite.
-HANDOFF_OLD = /var/cache/dpac-r10
+# The same comparison must fail on models made optimistic by 5 ps: our own
+# views, linked, with the hold checks of in_valid in the slow functional
+# model lowered and the clock-to-output of out_valid in the fast functional
+# model raised (scripts/handoff_bad_models.py). The shift models are left as
+# they are and must pass. HANDOFF_BAD_SOURCES names the view folders.
+HANDOFF_BAD_SOURCES = build/handoff build/handoff-short
 HANDOFF_OLD_WORK = build/handoff-compare-test
 handoff-compare-test:
 	rm -rf $(HANDOFF_OLD_WORK)
-	for outline in full short; do \
-	  source=build/handoff$$([ $$outline = short ] && echo -short); \
-	  old=$(HANDOFF_OLD)/handoff$$([ $$outline = short ] && echo -short); \
-	  mkdir -p $(HANDOFF_OLD_WORK)/$$outline; \
-	  for view in $$(ls $$source | grep -vx compare.txt); do ln -s $(abspath .)/$$source/$$view $(HANDOFF_OLD_WORK)/$$outline/$$view; done; \
-	  for corner in slow fast; do \
-	    rm $(HANDOFF_OLD_WORK)/$$outline/dpac_func_$${corner}_*.lib; \
-	    cp $$old/dpac_$$corner.lib $(HANDOFF_OLD_WORK)/$$outline/dpac_func_$${corner}_max.lib; \
-	    sed "s/^library *(dpac_$$corner)/library (dpac_$${corner}_min)/" $$old/dpac_$$corner.lib \
-	      > $(HANDOFF_OLD_WORK)/$$outline/dpac_func_$${corner}_min.lib; \
-	  done; \
-	  ! $(HANDOFF_CHECK) compare --label old_$$outline $(HANDOFF_OLD_WORK)/$$outline \
-	    > $(HANDOFF_OLD_WORK)/$$outline/compare.txt || exit 1; \
-	  grep "^FAIL optimistic: func slow in_valid hold_" $(HANDOFF_OLD_WORK)/$$outline/compare.txt || exit 1; \
-	  grep "^FAIL optimistic: func fast out_valid clock_to_output_min_" \
-	    $(HANDOFF_OLD_WORK)/$$outline/compare.txt || exit 1; \
-	  ! grep "^FAIL optimistic: shift" $(HANDOFF_OLD_WORK)/$$outline/compare.txt || exit 1; \
-	  grep -c "^FAIL optimistic:" $(HANDOFF_OLD_WORK)/$$outline/compare.txt; \
+	for source in $(HANDOFF_BAD_SOURCES); do \
+	  work=$(HANDOFF_OLD_WORK)/$$(basename $$source); \
+	  python3 scripts/handoff_bad_models.py $$source $$work || exit 1; \
+	  ! $(HANDOFF_CHECK) compare --label bad_$$(basename $$source) $$work > $$work/compare.txt || exit 1; \
+	  grep "^FAIL optimistic: func slow in_valid hold_" $$work/compare.txt || exit 1; \
+	  grep "^FAIL optimistic: func fast out_valid clock_to_output_min_" $$work/compare.txt || exit 1; \
+	  ! grep "^FAIL optimistic: shift" $$work/compare.txt || exit 1; \
+	  grep -c "^FAIL optimistic:" $$work/compare.txt; \
 	done
-	echo "the comparison failed on the earlier release's models as it must"
+	echo "the comparison failed on the optimistic models as it must"
