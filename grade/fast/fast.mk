@@ -210,3 +210,30 @@ fast-handoff-check:
 
 fast-handoff-compare:
 	set -o pipefail; $(HANDOFF_CHECK) compare --label fast $(FAST_HANDOFF) | tee $(FAST_HANDOFF)/compare.txt
+
+# The released levels stay as built: every repository file that a stage of
+# dpac, dpac-short, dpac-eco1 or dpac-short-eco1 read in release 1.2's build
+# is unchanged since its commit, and matches the stage's stamp.
+# RELEASED_ROOT is the clone in which RELEASED_STAMPS were made (empty: here).
+RELEASED_COMMIT = d51aea8
+RELEASED_ROOT =
+RELEASED_BUILD = build
+RELEASED_STAMPS = $(addprefix $(RELEASED_BUILD)/,flow/stamps eco-short/stamps eco1-flow/stamps eco1-patch/stamps \
+  eco1-layout/stamps eco1-short-layout/stamps)
+RELEASED_INPUTS = python3 scripts/stage_inputs.py $(if $(RELEASED_ROOT),--root $(RELEASED_ROOT))
+.PHONY: released-inputs released-inputs-test
+released-inputs:
+	$(RELEASED_INPUTS) $(RELEASED_COMMIT) $(RELEASED_STAMPS)
+
+# The same check on a copy of the synthesis stamp with one digest changed
+# must fail
+RELEASED_BAD = build/released-inputs-test
+released-inputs-test:
+	rm -rf $(RELEASED_BAD) && mkdir -p $(RELEASED_BAD)
+	python3 -c 'import json, sys; stamp = json.load(open(sys.argv[1])); \
+	  path = next(p for p in stamp["inputs"] if p.endswith("rtl/dpac_fft_butterfly.sv")); \
+	  stamp["inputs"][path] = "0" * 64; json.dump(stamp, open(sys.argv[2], "w"))' \
+	  $(RELEASED_BUILD)/flow/stamps/synth.json $(RELEASED_BAD)/synth.json
+	! $(RELEASED_INPUTS) $(RELEASED_COMMIT) $(RELEASED_BAD) > $(RELEASED_BAD).log
+	grep "^FAIL .*rtl/dpac_fft_butterfly.sv differs from the stamp" $(RELEASED_BAD).log
+	echo "the input check failed on the changed stamp as it must"
