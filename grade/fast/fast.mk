@@ -104,12 +104,34 @@ fast-route: fast-global-route
 	  --outputs $(FAST_RESULTS)/5_route.odb $(FAST_RESULTS)/5_route.sdc \
 	  -- "$(FAST_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# The released flow's ECO on the routed database, with the grade's SDCs in
-# place of the released ones
-FAST_ECO_INPUTS = $(FAST_FUNC_SDC) $(FAST_SDC) $(FAST_CONFIG) \
+# ECO on the routed database: the released flow's ECO stage (nets over a
+# limit split, memory clock check, hold repair on the routed extraction) with
+# the grade's SDCs, whose route takes every signal net again on its guide
+# (grade/fast/route_eco.tcl, with ECO 1's route.tcl) and is checked by ECO 1's
+# route check: every routed net routed again and no router marker in the
+# whole block. That is a full detailed route (about 24 GB), run alone. When
+# the stage changes nothing it routes nothing, and there is nothing to check.
+FAST_ECO_ROUTE_ITERATIONS = 64
+FAST_ECO_INPUTS = $(FAST_FUNC_SDC) $(FAST_SDC) $(FAST_CONFIG) grade/fast/route_eco.tcl \
+  eco/eco1/route.tcl eco/eco1/check_route.tcl \
   $(filter-out constraints/dpac_func.sdc constraints/dpac_flow.sdc,$(FLOW_ECO_INPUTS))
-fast_eco_steps = $(subst constraints/dpac_flow.sdc,constraints/fast/dpac_flow.sdc,$(subst \
-  constraints/dpac_func.sdc,$(FAST_FUNC_SDC),$(call flow_eco_steps,$(FAST_ORFS))))
+FAST_HOLD_SDC = constraints/fast/dpac_flow.sdc
+fast_eco_steps = ECO_SDC=$(FAST_FUNC_SDC) ECO_ODB=5_route.odb ECO_SPEF=5_route.spef \
+	ECO_NETS=5_eco_nets.txt $(FAST_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
+	RUN_LOG_NAME_STEM=5_eco_1_extract && \
+	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FAST_ECO_ROUTE_ITERATIONS) \
+	ECO_HOLD=$(FLOW_ECO_HOLD) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) \
+	ECO_HOLD_SDC=$(FAST_HOLD_SDC) ECO_MEMORY_FLOOR=$(FLOW_ECO_MEMORY_FLOOR) ECO_SPEF=5_route.spef \
+	$(FAST_ORFS) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/grade/fast/route_eco.tcl \
+	RUN_LOG_NAME_STEM=5_eco_2_route && \
+	{ test ! -f $(FAST_RESULTS)/5_eco_routed.txt || $(FAST_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/eco/eco1/check_route.tcl RUN_LOG_NAME_STEM=5_eco_3_check; } && \
+	ECO_SDC=$(FAST_FUNC_SDC) ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
+	ECO_NETS=5_eco_nets_left.txt $(FAST_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
+	RUN_LOG_NAME_STEM=5_eco_5_limits && \
+	ECO_SDC=$(FAST_HOLD_SDC) ECO_ODB=5_eco.odb ECO_SPEF=5_eco.spef \
+	ECO_SPEF_READ=1 ECO_NETS=5_eco_nets_flow.txt $(FAST_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
+	RUN_LOG_NAME_STEM=5_eco_6_timing
 fast-eco: fast-route
 	$(FLOW_STAGE) eco $(FAST_STAMPS) \
 	  --inputs $(FAST_RESULTS)/5_route.odb $(FAST_ECO_INPUTS) \
