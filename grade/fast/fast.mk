@@ -154,21 +154,25 @@ fast-endpoints:
 	  RUN_LOG_NAME_STEM=$(FAST_ENDPOINTS_STAGE)_endpoints
 
 # The grade's die, core and every signal pin's layer and shape against dpac's
-# final database (FAST_OUTLINE_ODB: the grade's floorplan or later)
+# (FAST_OUTLINE_ODB: the grade's floorplan or later). The reference is dpac's
+# floorplan database, whose outline and pins are those of its final database
+# (the pin table was written from it, and the check passes between the two);
+# a clean build then needs only dpac's synthesis and floorplan.
 FAST_OUTLINE_ODB = $(FAST_RESULTS)/2_floorplan.odb
+FAST_OUTLINE_REFERENCE = $(FLOW_RESULTS)/2_floorplan.odb
 FAST_OUTLINE_CHECK = openroad -no_init -no_splash -threads 2 -exit grade/fast/check_outline.tcl
 .PHONY: fast-outline-check fast-outline-check-test
-fast-outline-check: fast-floorplan flow-final
-	REFERENCE_ODB=$(FLOW_RESULTS)/6_final.odb FAST_ODB=$(FAST_OUTLINE_ODB) $(FAST_OUTLINE_CHECK)
+fast-outline-check: fast-floorplan flow-floorplan
+	REFERENCE_ODB=$(FAST_OUTLINE_REFERENCE) FAST_ODB=$(FAST_OUTLINE_ODB) $(FAST_OUTLINE_CHECK)
 
 # The same check on a copy with the core one row lower, one west pin moved
 # north and one scan pin on another layer must fail on each
 FAST_OUTLINE_BAD = $(FAST_WORK)/tests/outline_bad
-fast-outline-check-test: fast-floorplan flow-final
+fast-outline-check-test: fast-floorplan flow-floorplan
 	mkdir -p $(dir $(FAST_OUTLINE_BAD))
 	GOOD_ODB=$(FAST_RESULTS)/2_floorplan.odb BAD_ODB=$(FAST_OUTLINE_BAD).odb \
 	  $(FLOW_OPENROAD) grade/fast/outline_bad.tcl > $(FAST_OUTLINE_BAD)_edit.log
-	! REFERENCE_ODB=$(FLOW_RESULTS)/6_final.odb FAST_ODB=$(FAST_OUTLINE_BAD).odb $(FAST_OUTLINE_CHECK) \
+	! REFERENCE_ODB=$(FAST_OUTLINE_REFERENCE) FAST_ODB=$(FAST_OUTLINE_BAD).odb $(FAST_OUTLINE_CHECK) \
 	  > $(FAST_OUTLINE_BAD).log 2>&1
 	grep "^PASS die:" $(FAST_OUTLINE_BAD).log
 	grep "^FAIL core:" $(FAST_OUTLINE_BAD).log
@@ -188,7 +192,7 @@ FAST_GATE = GATE_RESULTS=$(FAST_RESULTS) GATE_ODB=$(FAST_RESULTS)/6_final.odb \
 fast-floorplan-check: fast-final
 	FLOORPLAN_ODB=$(FAST_RESULTS)/2_floorplan.odb PLACED_ODB=$(FAST_RESULTS)/6_final.odb \
 	  FLOW_CONFIG=flow/config.mk $(FLOW_CHECK_FLOORPLAN)
-	$(MAKE) --no-print-directory -o fast-floorplan -o flow-final fast-outline-check \
+	$(MAKE) --no-print-directory -o fast-floorplan fast-outline-check \
 	  FAST_OUTLINE_ODB=$(FAST_RESULTS)/6_final.odb
 
 fast-scan-shift: fast-final
@@ -227,8 +231,9 @@ fast-handoff: fast-final
 	$(MAKE) --no-print-directory -o flow-final flow-handoff FLOW_WORK=$(FAST_WORK) FLOW_HANDOFF=$(FAST_HANDOFF) \
 	  HANDOFF_CONSTRAINTS=constraints/fast "FLOW_ORFS=$(FAST_ORFS_BASE)"
 
+FAST_HANDOFF_REFERENCE = build/handoff
 fast-handoff-check:
-	$(HANDOFF_CHECK) check --labels full fast build/handoff $(FAST_HANDOFF)
+	$(HANDOFF_CHECK) check --labels full fast $(FAST_HANDOFF_REFERENCE) $(FAST_HANDOFF)
 
 fast-handoff-compare:
 	set -o pipefail; $(HANDOFF_CHECK) compare --label fast $(FAST_HANDOFF) | tee $(FAST_HANDOFF)/compare.txt
