@@ -105,14 +105,17 @@ fast-route: fast-global-route
 	  -- "$(FAST_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # ECO on the routed database: the released flow's ECO stage (nets over a
-# limit split, memory clock check, hold repair on the routed extraction) with
+# limit split, memory clock check, hold repair on the routed extraction), with
+# the grade's clock leaf repair ahead of the memory clock check, and
 # the grade's SDCs, whose route takes every signal net again on its guide
 # (grade/fast/route_eco.tcl, with ECO 1's route.tcl) and is checked by ECO 1's
 # route check: every routed net routed again and no router marker in the
 # whole block. That is a full detailed route (about 24 GB), run alone. When
 # the stage changes nothing it routes nothing, and there is nothing to check.
 FAST_ECO_ROUTE_ITERATIONS = 64
-FAST_ECO_INPUTS = $(FAST_FUNC_SDC) $(FAST_SDC) $(FAST_CONFIG) grade/fast/route_eco.tcl \
+# Clock leaves over this slew at SS get a stronger driver (clock_leaves.tcl)
+FAST_CLOCK_SLEW_TARGET = 55
+FAST_ECO_INPUTS = $(FAST_FUNC_SDC) $(FAST_SDC) $(FAST_CONFIG) grade/fast/route_eco.tcl grade/fast/clock_leaves.tcl \
   eco/eco1/route.tcl eco/eco1/check_route.tcl \
   $(filter-out constraints/dpac_func.sdc constraints/dpac_flow.sdc,$(FLOW_ECO_INPUTS))
 FAST_HOLD_SDC = constraints/fast/dpac_flow.sdc
@@ -122,6 +125,7 @@ fast_eco_steps = ECO_SDC=$(FAST_FUNC_SDC) ECO_ODB=5_route.odb ECO_SPEF=5_route.s
 	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FAST_ECO_ROUTE_ITERATIONS) \
 	ECO_HOLD=$(FLOW_ECO_HOLD) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) \
 	ECO_HOLD_SDC=$(FAST_HOLD_SDC) ECO_MEMORY_FLOOR=$(FLOW_ECO_MEMORY_FLOOR) ECO_SPEF=5_route.spef \
+	FAST_CLOCK_SLEW_TARGET=$(FAST_CLOCK_SLEW_TARGET) \
 	$(FAST_ORFS) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/grade/fast/route_eco.tcl \
 	RUN_LOG_NAME_STEM=5_eco_2_route && \
 	{ test ! -f $(FAST_RESULTS)/5_eco_routed.txt || $(FAST_ORFS) run \
