@@ -596,3 +596,79 @@ base): every new register and gate present and each register in a chain, the
 removed cells exactly the patch's swept list, no start cell moved or resized,
 and every port's shapes unchanged. The report lists every added, removed and
 rewired cell, and each level's ``[frozen]`` table names the same cells.
+
+Speed grade at 1.25 GHz (``dpac-fast``)
+---------------------------------------
+
+A second product drives a 100 Hz color-sequential panel: 300 fields a second of
+3,600 tiles of 1,024 cycles need 1,105.9 M cycles/s, and with the same 10.5% for
+blanking and packets as the 1.10 GHz grade, 1,222 M cycles/s. The grade runs at
+1.25 GHz (800 ps), which leaves 13%. It is a new implementation of the released
+function, the frozen RTL with ECO 1's patches, in the full outline, signed off
+as its own level ``dpac-fast`` with the limits of ``dpac`` at 800 ps and the
+macros' power scaled to the clock (3.41 and 1.71 mW). The four released levels
+stay as built: no stage of theirs reads a file that the grade changes, which
+``make released-inputs`` shows against release 1.2's commit (d51aea8).
+
+Sources. ``make fast-copy`` makes ECO 1's copy again and copies its RTL to
+``build/fast/src`` (``grade/fast/prepare.py``), where a patch of the grade's own
+(``grade/fast/rtl.patch``) would apply; none was needed. The copy's
+``design.json`` points the bench, vectors and model at ECO 1's copy, so the
+grade runs the released bench unchanged, with the clock at 0.800 ns. ECO 1's
+copy and its synthesized netlist are not written by the grade's build.
+
+Constraints and flow. ``constraints/fast`` holds the grade's mode constraints:
+the functional clock at 800 ps and the flow's constraints with ``scan_en`` free,
+whose three-cycle allowance on ``scan_en`` becomes 2,400 ps (2,080 ps after
+the port's 320 ps input delay, still inside the 3,000 ps that a shift cycle
+leaves); the shift mode is the released one. The port budgets keep their
+absolute values (365 and 410 ps), and ``rst_n`` and ``scan_*`` keep 40% of their
+mode's period. The grade's stages (``grade/fast/fast.mk``) run the released
+flow's scripts in ``build/fast-flow`` with ``grade/fast/config.mk``, which
+includes the released configuration and sets only what differs.
+
+Floorplan. The die (204.768 x 129.600 um) and core (2.160 to 202.608 by 2.160
+to 127.440 um) are fixed numbers, not sized from the netlist, since ECO 1's
+netlist would round the width up by a site. Every signal pin takes the layer
+and shape that it has in ``dpac``, from ``grade/fast/pins.txt``, which
+``grade/fast/write_pins.tcl`` writes from dpac's floorplan database. The macros
+are placed by the released script from the data flow. ``make
+fast-outline-check`` compares die, core and every pin with dpac's and fails on
+a copy with a moved core edge, a moved pin and a pin on another layer.
+
+Timing levers, in order of cost. Synthesis takes no period in this flow, so
+the grade's synthesized netlist is ECO 1's (69,541 cells, run ``fast-trial``).
+Each butterfly's feedback through its delay line had 114.7 ps or more of slack
+at 800 ps after placement, so none needed more than sizing. The first lever,
+the flow's repairs with SLVT allowed, closed the placed design (-1.0 ps on one
+endpoint with ideal clocks, two SLVT cells), the tree (+1.1 ps) and global
+route (+0.17 ps after repair, 43 cells swapped to SLVT), and the routed
+extraction gave +14.5 ps (run ``fast-layout``). The delay-oriented ABC script
+and retiming were not needed, and the RTL is ECO 1's as it stands.
+
+ECO stage. The released ECO stage's repairs run on the routed extraction
+(slew and capacitance splits, the memory clock check, the hold round to 10 ps
+at FF), with two changes of the grade's own (``grade/fast/route_eco.tcl``):
+
+#. Clock leaves. Sign-off measures the clock slew at the register pins at TT
+   against 60 ps. The first routed database read 62.6 ps there, on long leaves
+   of the second transpose's gated clock and of the register tree. A leaf whose
+   register pins are over 55 ps at SS gets the next stronger buffer (``BUFx12``,
+   ``BUFx16f``, ``BUFx24``), and one still over with the strongest is split
+   between two buffers fed by the same net, so no register gets another level
+   of the tree (``grade/fast/clock_leaves.tcl``). This runs before the memory
+   clock check and the hold round, which see the new drivers.
+#. Route. The router's incremental mode stopped on pins without access points
+   and left 121 markers on clock trunks (run ``fast-layout``), as it did on
+   ECO 1's full outline, so the grade's ECO stage routes every signal net again
+   on its guide with ECO 1's ``route.tcl``, checked by ECO 1's
+   ``check_route.tcl``. It is a full detailed route and runs alone.
+
+Checks of the grade. ``make signoff-fast`` runs the grade's own checks on its
+final database (the floorplan and scan targets with the SLVT share, the outline
+against dpac's, scan shift through all 16 chains, reset-x, the clock report with
+port registers within 40 ps of the mean and the memory advance at FF), then the
+sign-off command with ``signoff/dpac_fast.toml``. ``make fast-handoff`` writes
+its views to ``build/handoff-fast`` with the grade's mode constraints, and ``make
+fast-handoff-check`` and ``fast-handoff-compare`` read them back, with every pin
+compared with the full outline's views.

@@ -257,11 +257,29 @@ before the clock tree it is timed with ideal clocks.
      - 
      - 0 router
      - 9,444.0
+   * - ``fast-trial``
+     - 1.25 GHz grade placed at 800 ps (ideal clocks)
+     - -1.0
+     - -1.0
+     - 
+     - 
+     - 
+     - 9,095
+   * - ``fast-layout``
+     - 1.25 GHz grade through the tree, global and detailed route; the ECO
+       stage's incremental route left 121 markers and was replaced
+     - +0.17 (global route); +14.5 (routed extraction)
+     - 0
+     - +5.1 (FF, routed extraction, before the hold round)
+     - 0
+     - 0 (detailed route); 121 router markers (ECO route)
+     - 
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and
 ``final.png`` by the same script from the final database of the full outline
-in run ``release-1.0``. From ``release-full`` on, the slack figures are sign-off's
+in run ``release-1.0``; ``fast-place.png`` by the same script from the grade's
+placed database of run ``fast-trial``. From ``release-full`` on, the slack figures are sign-off's
 (setup at SS in mode ``func``, hold at FF); ``runs/signoff.csv`` holds the
 recorded figures of the last sign-off run of each configuration. Run ``handoff``
 reads the hand-off SDCs with the final netlists and SPEF of the third full-size
