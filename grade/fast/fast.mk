@@ -115,6 +115,11 @@ fast-route: fast-global-route
 FAST_ECO_ROUTE_ITERATIONS = 64
 # Clock leaves over this slew at SS get a stronger driver (clock_leaves.tcl)
 FAST_CLOCK_SLEW_TARGET = 55
+# Hold round's margin at both corners (ps). The route then takes every wire
+# again, which moves the new and old nets: a round at the flow's 10 ps read
+# -0.2 ps at FF on the rerouted extraction (run release-1.3, first ECO stage),
+# so the round aims higher.
+FAST_ECO_HOLD_MARGIN = 20
 FAST_ECO_INPUTS = $(FAST_FUNC_SDC) $(FAST_SDC) $(FAST_CONFIG) grade/fast/route_eco.tcl grade/fast/clock_leaves.tcl \
   eco/eco1/route.tcl eco/eco1/check_route.tcl \
   $(filter-out constraints/dpac_func.sdc constraints/dpac_flow.sdc,$(FLOW_ECO_INPUTS))
@@ -123,7 +128,7 @@ fast_eco_steps = ECO_SDC=$(FAST_FUNC_SDC) ECO_ODB=5_route.odb ECO_SPEF=5_route.s
 	ECO_NETS=5_eco_nets.txt $(FAST_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_limits.tcl \
 	RUN_LOG_NAME_STEM=5_eco_1_extract && \
 	ECO_NETS=5_eco_nets.txt ECO_BUFFER_CELL=$(FLOW_ECO_BUFFER) ECO_ROUTE_ITERATIONS=$(FAST_ECO_ROUTE_ITERATIONS) \
-	ECO_HOLD=$(FLOW_ECO_HOLD) ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) \
+	ECO_HOLD=$(FLOW_ECO_HOLD) ECO_HOLD_MARGIN=$(FAST_ECO_HOLD_MARGIN) ECO_HOLD_SETUP_MARGIN=$(FLOW_ECO_HOLD_SETUP_MARGIN) \
 	ECO_HOLD_SDC=$(FAST_HOLD_SDC) ECO_MEMORY_FLOOR=$(FLOW_ECO_MEMORY_FLOOR) ECO_SPEF=5_route.spef \
 	FAST_CLOCK_SLEW_TARGET=$(FAST_CLOCK_SLEW_TARGET) \
 	$(FAST_ORFS) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/grade/fast/route_eco.tcl \
