@@ -220,3 +220,65 @@ against the released RTL, bench and run records before the plan changed.
        passes; the frozen vectors fail on the patched RTL), and on the netlists of
        ``dpac-short-eco1`` (run ``eco1-layout``), and on both ECO levels in run
        ``release-1.2`` (sign-off's bench and gate simulation pass).
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The plan's section on the 1.25 GHz grade was reviewed once, independently, by a
+review that read the requirements, the whole plan and the released design. Each
+finding was checked against the released flow, model and bench before the plan
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Retiming that adds a cycle fails the locked bench: band-limit stage 3
+       over two registers makes the latency 2,279 cycles, and the bench compares
+       every output cycle with vectors whose first phase comes at 2,278. A patch
+       in ECO 1's copy is wiped by ``make eco1-copy``, or, in ECO 1's list,
+       changes ``dpac-eco1``'s netlist.
+     - medium
+     - Retiming only moves logic across a unit's existing registers; a patch of
+       the grade goes to a copy of its own made from ECO 1's copy
+       (``grade/fast/prepare.py``, ``grade/fast/rtl.patch``); a stage that needs
+       another cycle is listed with its best figure.
+     - No retiming was needed and the grade's RTL is ECO 1's (run
+       ``fast-trial``). Every locked bench run passes on the grade's RTL
+       (``signoff --only bench`` on ``signoff/dpac_fast.toml``, 15 of 15, latency
+       2,278 cycles), and in run ``release-1.3`` sign-off's bench (15 of 15) and
+       gate-level runs on the grade's netlists (``gatesim``, 24 of 24) pass. The grade's build writes neither ECO 1's
+       copy nor its synthesized netlist, and ``make released-inputs`` shows every
+       stage input of the released levels unchanged since d51aea8.
+   * - F2
+     - Synthesis at 800 ps gives the released netlist: the flow's ABC call uses
+       a script file, which ignores the period, and every adder already maps to
+       Kogge-Stone, so the plan's first lever gives nothing.
+     - medium
+     - Synthesis is not a lever by period; the levers are SLVT on the critical
+       cones, sizing and placement, then a delay-oriented ABC script on the
+       units that still miss, with its area checked against the outline.
+     - Run ``fast-trial``: the grade's synthesized netlist equals ECO 1's but for
+       the source paths (69,541 cells and 9,255.7 um2 in both); the first placed
+       report at 800 ps lists every failing endpoint by unit and stage
+       (``grade/fast/endpoints.tcl``: one, -1.0 ps) with the SLVT share (2
+       cells) and utilization (49.5%).
+   * - F3
+     - The outline would be sized again from ECO 1's netlist and its width
+       rounded up by a site (200.880 um), failing the die-area goal and moving
+       the east pins.
+     - low
+     - The grade takes dpac's outline and core as fixed numbers
+       (``grade/fast/config.mk``) and every pin from dpac's
+       (``grade/fast/pins.txt``).
+     - ``make fast-outline-check`` compares die, core and every pin's layer and
+       shape with dpac's (PASS, 73 ports; its ``-test`` fails on a moved core
+       edge, a moved pin and a pin on another layer); on the final database
+       too, and sign-off's ``die_area_um2`` goal passes with 26,537.9 um2 (run
+       ``release-1.3``).

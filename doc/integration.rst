@@ -31,10 +31,92 @@ it. With ``invert`` set, the tile's checkerboard sites are swapped (see *Interfa
 of the DPAC encoder*). The bit resets to 0, so as long as the propagation engine
 sends no tag-5 packet, an ECO 1 block gives exactly the phases of releases 1.0 and
 1.1. Note that releases 1.0 and 1.1 discard tag 5 as an unknown tag, so the same
-stream gives uninverted tiles there. ``dpac-short-eco1`` is signed off (run
-``eco1-layout``), with the same ports, pins and clock budget as its base, and its views
-(``make eco1-short-handoff``) are made. The full outline's ECO level has no final
-database yet, and no figure on this page is from an ECO level.
+stream gives uninverted tiles there. Both ECO levels are signed off (run
+``release-1.2``), with the same ports, pins and clock budget as their bases, and
+their views (``make eco1-handoff`` and ``eco1-short-handoff``) pass the hand-off
+checks; the clock insertion and reference-register tables below include them.
+
+1.25 GHz grade, ``dpac-fast``
+-----------------------------
+
+``dpac-fast`` is the released function (ECO 1's RTL) implemented again for a
+second product at 1.25 GHz (800 ps), in the full outline. For the chip it is a
+drop-in for ``dpac-eco1``: the same ports, the same die (204.768 x 129.600 um)
+and every signal pin at the same layer and shape (``make fast-outline-check``
+on the final database, and ``make fast-handoff-check``, which compares its LEF
+with the full outline's views of release 1.2), so the chip's routing to the
+block is the same for both grades. The stream protocol, the latency of 2,278
+cycles and the tile interval of 1,024 cycles are the released ones. Its views
+are made by ``make fast-handoff`` into ``build/handoff-fast`` with the grade's
+mode constraints (``constraints/fast``). Figures in this section come from run
+``release-1.3``.
+
+Clock. ``clk`` runs at 800 ps in ``func`` and at 5 ns in ``shift``, with the
+same uncertainties and derates as the 1.10 GHz grade. The registers see the
+clock about 280 ps (SS) after the pin, 4.5 ps later than in ``dpac``.
+
+.. list-table:: Clock insertion from the edge at the driver of ``clk`` (ps), run ``release-1.3``
+   :header-rows: 1
+
+   * - Outline
+     - Corner
+     - Mean register arrival
+     - Model, earliest pin
+     - Model, latest register
+   * - fast
+     - SS
+     - 280.5
+     - 100.1
+     - 316.7
+   * - fast
+     - FF
+     - 167.5
+     - 65.8
+     - 193.1
+
+.. list-table:: Reference registers of the hand-off SDCs, arrival midpoints (ps), run ``release-1.3``
+   :header-rows: 1
+
+   * - Outline
+     - Mode
+     - Register
+     - SS
+     - FF
+   * - fast
+     - ``func``
+     - ``u_fft_row_fwd/g_forward.u_span_16/delay_re[2][8]$_DFF_P_``
+     - 280.4
+     - 167.6
+   * - fast
+     - ``shift``
+     - ``u_encode/token_delay[26]$_SDFF_PP0_``
+     - 283.6
+     - 164.4
+
+Both tables are written by ``scripts/integration_tables.py`` from the grade's
+views of run ``release-1.3``.
+
+Port timing. The port budgets keep their absolute values, since the
+neighbours' own paths do not shrink with our clock: ``in_*`` arrive up to
+365 ps after the clock and ``out_*`` must be valid 410 ps before the next edge,
+which leaves the block 435 ps and 390 ps of its 800 ps. ``rst_n`` and
+``scan_*`` keep 40% of their mode's period (320 ps in ``func``, 2,000 ps in
+``shift``). The Liberty models of the grade carry these arcs per mode and
+corner, and ``make fast-handoff-compare`` compares every arc with the block
+timed flat.
+
+Power. Sign-off's workload at TT gives 140.0 mW, of which 97.8 mW are the
+macros (3.41 mW for each transpose macro and 1.71 mW for each mask macro,
+scaled to the clock), and the static IR drop is 1.99% of the supply; both
+figures are estimates on typical-only memory views. The supply pins and the
+grid are those of ``dpac``.
+
+Timing inside the block. Setup at SS is +16.4 ps and hold at FF +13.1 ps in
+both modes at sign-off. The grade has 77,167 placed cells against 70,023 in
+``dpac-eco1``: its ECO stage added 6,188 hold buffers in a round aimed at 20 ps
+and two clock buffers (see
+*Tralee-DPAC encoder: specification and plan*, section Speed grade at
+1.25 GHz).
 
 Hand-off views
 --------------

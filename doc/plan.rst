@@ -663,6 +663,12 @@ at FF), with two changes of the grade's own (``grade/fast/route_eco.tcl``):
    ECO 1's full outline, so the grade's ECO stage routes every signal net again
    on its guide with ECO 1's ``route.tcl``, checked by ECO 1's
    ``check_route.tcl``. It is a full detailed route and runs alone.
+#. Hold round at 20 ps. Since the route then takes every wire again, the
+   round's estimates do not hold: a round at the flow's 10 ps ended at
+   -0.245 ps at FF on one scan path at sign-off. The round aims at 20 ps at
+   both corners (``FAST_ECO_HOLD_MARGIN``), which took 6,188 buffers at 6,707
+   endpoints and left +13.1 ps at FF (run ``release-1.3``). A round between 10
+   and 20 ps was not tried.
 
 Checks of the grade. ``make signoff-fast`` runs the grade's own checks on its
 final database (the floorplan and scan targets with the SLVT share, the outline
@@ -672,3 +678,9 @@ sign-off command with ``signoff/dpac_fast.toml``. ``make fast-handoff`` writes
 its views to ``build/handoff-fast`` with the grade's mode constraints, and ``make
 fast-handoff-check`` and ``fast-handoff-compare`` read them back, with every pin
 compared with the full outline's views.
+
+Result. ``dpac-fast`` signs off (SIGNOFF PASS, 28 checks, run ``release-1.3``):
+setup +16.4 ps at SS, hold +34.2 ps at SS and +13.1 ps at FF in both modes,
+clock slew 54.4 ps at TT, port registers 20.8 ps from the mean, least memory
+advance 79.2 ps at FF, SLVT 0.5% of 77,167 cells, utilization 53.5%, power
+140.0 mW and IR drop 1.99% (the last two on typical-only memory views).

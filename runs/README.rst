@@ -274,12 +274,23 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 (detailed route); 121 router markers (ECO route)
      - 
+   * - ``release-1.3``
+     - ``dpac-fast`` from a clean clone through GDS: SIGNOFF PASS, own checks
+       and hand-off checks PASS; the first ECO stage's database failed sign-off
+       on hold at FF (-0.245 ps)
+     - +16.4
+     - 0
+     - +13.1 (FF); -0.245 (FF, first ECO stage)
+     - 0
+     - 0 router, 0 deck
+     - 9,991.1
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and
 ``final.png`` by the same script from the final database of the full outline
 in run ``release-1.0``; ``fast-place.png`` by the same script from the grade's
-placed database of run ``fast-trial``. From ``release-full`` on, the slack figures are sign-off's
+placed database of run ``fast-trial``, and ``fast-final.png`` from its final
+database of run ``release-1.3``. From ``release-full`` on, the slack figures are sign-off's
 (setup at SS in mode ``func``, hold at FF); ``runs/signoff.csv`` holds the
 recorded figures of the last sign-off run of each configuration. Run ``handoff``
 reads the hand-off SDCs with the final netlists and SPEF of the third full-size

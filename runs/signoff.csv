@@ -33,6 +33,23 @@ dpac-eco1,setup_slack_ns,0.035786
 dpac-eco1,synth_cells,69541
 dpac-eco1,timed_endpoints,34454
 dpac-eco1,wire_length_um,258180
+dpac-fast,bench_latency_cycles,2278
+dpac-fast,bench_max_latency_cycles,2278
+dpac-fast,bench_min_latency_cycles,2278
+dpac-fast,bench_tile_interval_cycles,1024
+dpac-fast,cell_area_um2,9991.12
+dpac-fast,core_area_um2,25112.1
+dpac-fast,die_area_um2,26537.9
+dpac-fast,excepted_endpoints,0
+dpac-fast,exceptions,2
+dpac-fast,hold_slack_ns,0.013114
+dpac-fast,latency_spread_cycles,0
+dpac-fast,period_ns,0.8
+dpac-fast,power_mw,140.022
+dpac-fast,setup_slack_ns,0.016419
+dpac-fast,synth_cells,69541
+dpac-fast,timed_endpoints,34454
+dpac-fast,wire_length_um,265753
 dpac-short,bench_latency_cycles,2278
 dpac-short,bench_max_latency_cycles,2278
 dpac-short,bench_min_latency_cycles,2278
