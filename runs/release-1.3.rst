@@ -49,7 +49,7 @@ its command changed (``flow/stage.py``). Detailed routes ran one at a time.
      - SIGNOFF PASS, 28 checks; own checks pass
    * - ``make fast-handoff``
      - f1acbde
-     - 03:16 to 03:30
+     - 03:15 to 03:31
      - done
    * - ``make release-fast``
      - f1acbde
@@ -248,3 +248,9 @@ What failed or went unchecked
 - The memory figures (advance, hold at the memory inputs, IR and power) rest on
   the macros' typical-only views.
 - ``handoff-compare-test`` ran on the full outline's views only.
+- After the first ECO stage, ``make fast-handoff`` and ``make signoff-fast``
+  were started side by side, and the views failed at once: both targets reach
+  ``eco1-copy`` through ``fast-final``, and each made ECO 1's copy again while
+  the other was deleting it. The later parts ran with ``-o fast-final``, so no
+  second copy was made. Two make runs that reach ``eco1-copy`` must not run at
+  the same time; the make files do not prevent it.
