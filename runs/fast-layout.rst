@@ -1,5 +1,5 @@
 Run fast-layout: the 1.25 GHz grade through the clock tree, global route and detailed route
-==========================================================================================
+===========================================================================================
 
 Working tree on top of commit 8f11896, 2026-12-24 and 25, build folder
 ``build/fast-flow``, eight threads a stage, from the placement of run
