@@ -128,7 +128,8 @@ Run once each in the working tree (``/work/main``), on its own build:
 
 A clean-clone run of the continuous integration (``.ci/run`` with an empty
 home, at commit e9c5765) passed in 19.8 minutes, with the early sign-off runs
-of all five levels, beside the clone's detailed route.
+of all five levels, beside the clone's detailed route; run again alone at commit
+59e6aeb, after the release, it passed in 15.5 minutes.
 
 Before and after
 ----------------
