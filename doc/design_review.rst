@@ -68,10 +68,14 @@ was worked into the specification in the same way.
        framing still in reset, and its samples then arrive outside any tile.
      - medium
      - The interface names the first accepting cycle; the ingress enters reset first
-       and leaves it last.
+       and leaves it last. A token already between two units when the reset arrives
+       reaches the next unit in the first cycle of its reset and is dropped there.
      - Bench run ``reset_edges`` puts a tile start and a packet word in the last
-       cycle of reset and in each of the four cycles after it; every unit asserts
-       that no token reaches it in reset.
+       cycle of reset and in each of the four cycles after it. Every unit asserts
+       that no token reaches it after the first cycle of its reset. Run
+       ``reset_sweep`` resets for one cycle 43, 1,051, 1,098, 2,106 and 2,142 cycles
+       after a tile start, as the tile's token leaves each FFT and the encode unit,
+       each followed by a tile in the first cycle that accepts one.
    * - R7
      - A mask packet sent right after a tile of the same color overwrites words that
        the band-limit stage has not read yet.

@@ -304,9 +304,11 @@ typical.
 
 ``rst_n`` comes from the chip's reset controller, already synchronous to ``clk``.
 It is registered at the pin and then distributed through one more register stage
-to the units. The ingress enters reset first and leaves it last, so no unit is in
-reset when a tile token reaches it. Scan flops have no asynchronous reset, which
-is why the reset is synchronous.
+to the units. The ingress enters reset first and leaves it last, so a tile that it
+accepts never meets a unit in reset. A token that one unit passes to the next in
+the cycle in which the reset reaches both arrives in the first cycle of the next
+unit's reset, and is dropped there with the rest of its tile. Scan flops have no
+asynchronous reset, which is why the reset is synchronous.
 
 Each unit's datapath sits behind one clock gate, ``dpac_clock_gate`` (``ICGx1``),
 enabled while the unit holds tile data or the internal reset is asserted, so a

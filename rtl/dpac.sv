@@ -1,9 +1,9 @@
 // DPAC hologram encoder, ten units in one stream from the west pins to the east pins.
 //
-// The reset pin is registered once at the pin and once more for distribution. The
-// ingress takes the OR of both stages, so it enters reset first and leaves it last,
-// and no other unit can be in reset when a tile token reaches it. The scan chains
-// are stitched after placement and only their ports stand here.
+// The reset pin is registered at the pin and once more for distribution. The
+// ingress takes the OR of both, so it enters reset first and leaves it last. A token
+// already between two units when reset arrives reaches the next one in the first
+// cycle of its reset and is dropped there. Scan chains are stitched after placement.
 module dpac #(
   parameter int FFT_WIDTH = 14
 ) (

@@ -36,10 +36,10 @@ module dpac_band_limit #(
 
   localparam logic [7:0] UNITY = 8'd128;
   localparam int PRODUCT_WIDTH = FFT_WIDTH + 9;
-
+  // A unit ahead on the same reset may still pass a token in its first cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      assert (!in_token);
+      assert (!in_token || !$past(reset));
     end
   end
 

@@ -15,10 +15,10 @@ module dpac_egress (
 
   localparam logic [4:0] FIRST_KEPT = 5'd4;
   localparam logic [4:0] LAST_KEPT = 5'd27;
-
+  // A unit ahead on the same reset may still pass a token in its first cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      assert (!in_token);
+      assert (!in_token || !$past(reset));
     end
   end
 

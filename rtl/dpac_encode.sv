@@ -46,10 +46,10 @@ module dpac_encode #(
       default: atan_step = 16'd5;
     endcase
   endfunction
-
+  // A unit ahead on the same reset may still pass a token in its first cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      assert (!in_token);
+      assert (!in_token || !$past(reset));
     end
   end
 

@@ -28,10 +28,10 @@ module dpac_fft32 #(
   localparam int W = FFT_WIDTH;
   localparam int LATENCY = 43;
   localparam int TILE = 1024;
-
+  // A unit ahead on the same reset may still pass a token in its first cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      assert (!in_token);
+      assert (!in_token || !$past(reset));
     end
   end
 

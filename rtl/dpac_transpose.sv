@@ -30,10 +30,10 @@ module dpac_transpose #(
 
   // Write position 962 starts the read of position 0 in the same cycle.
   localparam logic [9:0] READ_START = 10'd962;
-
+  // A unit ahead on the same reset may still pass a token in its first cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      assert (!in_token);
+      assert (!in_token || !$past(reset));
     end
   end
 
