@@ -120,7 +120,8 @@ was worked into the specification in the same way.
        header, which can load a false scale or a misaligned mask.
      - high
      - A header carries ``in_tile_start`` with ``in_packet``; payload words are
-       discarded after reset, an error or a rejected header until a header arrives.
+       discarded until a header arrives after reset, a rejected header, a packet
+       word inside a tile, or a tile start or header that abandons a mask packet.
      - Bench runs ``reset_packet_tail`` (a mask packet through a reset, payload words
        shaped like headers of each tag, coefficients equal to the tag codes) and
        ``protocol_errors`` (a header in a tile's last cycle).

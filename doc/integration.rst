@@ -209,6 +209,9 @@ Both modes are timed with propagated clocks, 27 ps of setup and 8 ps of hold
 uncertainty, so the chip's clock should reach the pin with no more skew than that
 budget assumes.
 
+``clk`` may stop, low or high, between any two edges. The block keeps its state
+and goes on at the next edge.
+
 The block's registers see the clock about 276 ps (SS) after it reaches the pin.
 The chip's tree must deliver ``clk`` to the block's pin that much earlier than to
 its own registers that exchange data with the block, so that both sides count the

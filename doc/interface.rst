@@ -280,7 +280,7 @@ Every error has a defined outcome, and none moves the timing of the pipeline.
    * - Case
      - Outcome
    * - Sample word outside a tile
-     - Discarded
+     - Discarded. A mask packet in progress goes on
    * - Tile start within 1,023 cycles after an accepted tile start
      - The flag is ignored and the word is taken as the sample of that cycle
    * - Packet word (header or payload) inside a tile

@@ -214,7 +214,7 @@ sample at row r and column c:
 
 Accuracy. Every forward butterfly rounds, and the inverse FFTs add 1,024 spectral
 values without scaling, so the rounding noise of the forward pair reaches the
-interior at about 17 LSB of W bits rms (55 at most), whatever W is. At W = 14 that
+interior at about 17 LSB of W bits rms, whatever W is. At W = 14 that
 is about 8.8 input LSB rms. With unity coefficients the ideal output is the encode of
 the input field itself. ``model/accuracy.py`` compares the two on four random tiles
 at each width, counting the interior phases within one unit of 8 bits:
