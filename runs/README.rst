@@ -284,6 +284,15 @@ before the clock tree it is timed with ideal clocks.
      - 0
      - 0 router, 0 deck
      - 9,991.1
+   * - ``reset-token``
+     - synthesis of the three netlists before and after the assertion change
+       (the same databases); bench, coverage and mutants of every level pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and
