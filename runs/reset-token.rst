@@ -131,6 +131,21 @@ own RTL (the frozen RTL, ECO 1's copy and the grade's copy), at commit cc95f36::
 
 Coverage was 99.5% and 99.0% at release 1.2, and the same six mutants survive.
 
+Sign-off's gate-level check on the three synthesized netlists of the working
+tree (``--only gatesim``) passes every bench run, the extended ``reset_sweep``
+included, from three random starts and from all ones: 10 runs for ``dpac``
+and 12 each for ``dpac-eco1`` and ``dpac-fast``. Its part on the final netlist
+stopped with an error in those runs, since no final database was on this
+machine then::
+
+    signoff run signoff/dpac.toml --only gatesim -j 12 --out build/signoff/gatesim-synth
+    ERROR gatesim      10 of 11 items passed, 191 s
+            error final/build: files.odb: there is no file build/flow/results/asap7/dpac/base/6_final.odb
+
+``.ci/run`` on a clean clone at commit 196ec09, with an empty ``HOME``, passed
+in 37.7 minutes, beside the placement and clock tree of a full flow run of
+``dpac`` in another clone.
+
 Not run
 -------
 
