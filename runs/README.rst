@@ -286,13 +286,14 @@ before the clock tree it is timed with ideal clocks.
      - 9,991.1
    * - ``reset-token``
      - synthesis of the three netlists before and after the assertion change
-       (the same databases); bench, coverage and mutants of every level pass
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+       (the same databases); bench, coverage and mutants of every level pass;
+       ``dpac`` from a clean clone through GDS: SIGNOFF PASS
+     - +38.2
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 9,436.1
 
 The placement picture ``place.png`` is written by ``flow/scripts/layout_image.py``
 (``make flow-place-image``) from the database of run ``place-ports``, and

@@ -88,7 +88,7 @@ working tree), one after the other on this machine:
      - 69,541
 
 The folder differs because the working tree's ``build`` is a link. The released
-layouts were therefore not rebuilt. ``make released-inputs`` compares the
+layouts therefore did not need a rebuild. ``make released-inputs`` compares the
 content of each stage's inputs with release 1.2 and now reports the five RTL
 files and ``rtl/dpac.sv`` as changed, so it fails by design; the table above
 is what stands in for it.
@@ -142,14 +142,33 @@ machine then::
     ERROR gatesim      10 of 11 items passed, 191 s
             error final/build: files.odb: there is no file build/flow/results/asap7/dpac/base/6_final.odb
 
-``.ci/run`` on a clean clone at commit 196ec09, with an empty ``HOME``, passed
-in 37.7 minutes, beside the placement and clock tree of a full flow run of
-``dpac`` in another clone.
+Full rebuild of ``dpac``
+------------------------
+
+``make signoff-full`` in a clean clone at commit 196ec09, with an empty build
+folder and eight threads a stage, ran from 10:45 to 14:25 (UTC): synthesis,
+floorplan, placement, tree, routes, the ECO stage, GDS, the own checks and the
+sign-off command with ``--record``. The detailed route ended with 0 violations,
+as did the ECO stage's route. The verdict::
+
+    PASS  gatesim      20 of 20 items passed, 949 s
+    SIGNOFF PASS dpac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=69129 ... cell_area_um2=9436.1 ... power_mw=121.78 period_ns=0.909
+      setup_slack_ns=0.038237 hold_slack_ns=0.009621 ...
+
+The 17 recorded figures are the same as release 1.2's (``runs/signoff.csv`` was
+left unchanged by the run), and the gate-level check ran every bench run, the
+extended ``reset_sweep`` included, on the synthesized and the final netlist.
+The floorplan check, scan shift, the four-state reset simulation and the clock
+report passed.
+
+``.ci/run`` on another clean clone at commit 196ec09, with an empty ``HOME``,
+passed in 37.7 minutes, beside that run's placement and clock tree.
 
 Not run
 -------
 
-Gate-level runs of the new case on the final netlists, and every layout
-check, need the routed databases, which are not on this machine. Since the
-netlists are unchanged, release 1.2's and release 1.3's sign-off records stand
-for them.
+The other four levels were not rebuilt, so the new ``reset_sweep`` run has not
+met their final netlists; their netlists are unchanged (table above), and
+release 1.2's and release 1.3's sign-off records stand for them. The grade's
+hold buffers and the hold margin row stay as they were.
