@@ -259,8 +259,7 @@ changed.
        (``signoff --only bench`` on ``signoff/dpac_fast.toml``, 15 of 15, latency
        2,278 cycles), and in run ``release-1.3`` sign-off's bench (15 of 15) and
        gate-level runs on the grade's netlists (``gatesim``, 24 of 24) pass. The grade's build writes neither ECO 1's
-       copy nor its synthesized netlist, and ``make released-inputs`` shows every
-       stage input of the released levels unchanged since d51aea8.
+       copy nor its synthesized netlist.
    * - F2
      - Synthesis at 800 ps gives the released netlist: the flow's ABC call uses
        a script file, which ignores the period, and every adder already maps to

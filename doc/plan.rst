@@ -428,7 +428,7 @@ registers towards the ingress logic, so after it every port register is moved
 beside its pin and legalized there.
 
 Short outline. The short outline is an ECO on the full-size design's database,
-so that the frozen RTL and flow scripts stay as they are (``make eco-short-final``,
+so that it changes none of the frozen RTL and flow scripts (``make eco-short-final``,
 scripts in ``eco/short``). It starts from the full-size globally placed database,
 which holds the frozen scan netlist with its stitched chains and port buffers;
 both outlines are built from that one database, and later steps change only
@@ -528,7 +528,7 @@ clock of its own unit.
    * - ``u_encode/difference_site``
      - every cycle, 1 where the word that enters stage 19 takes U - Q
 
-The frozen RTL, tests and scripts stay as they are, so that ``make`` still
+ECO 1 changes none of the frozen RTL, tests and scripts, so that ``make`` still
 rebuilds releases 1.0 and 1.1. The changes to the RTL, the model, the case
 generator and the testbench are patches in ``eco/eco1`` (``rtl``, ``model``,
 ``tests`` and ``tb``), and ``make eco1-copy`` applies them in that order to a
@@ -609,8 +609,9 @@ blanking and packets as the 1.10 GHz grade, 1,222 M cycles/s. The grade runs at
 function, the frozen RTL with ECO 1's patches, in the full outline, signed off
 as its own level ``dpac-fast`` with the limits of ``dpac`` at 800 ps and the
 macros' power scaled to the clock (3.41 and 1.71 mW). The four released levels
-stay as built: no stage of theirs reads a file that the grade changes, which
-``make released-inputs`` shows against release 1.2's commit (d51aea8).
+stay as built: the grade changes no file that their stages read, and their RTL
+has changed since release 1.2 only in assertions and comments, which give the
+same netlists.
 
 Sources. ``make fast-copy`` makes ECO 1's copy again and copies its RTL to
 ``build/fast/src`` (``grade/fast/prepare.py``), where a patch of the grade's own
